@@ -62,6 +62,13 @@ hold by case analysis, so only one side is timed in each mode. The macro's read
 data goes straight to the functional output and to the wrapper's test compare.
 Nothing else sits between a register and a macro pin.
 
+The four single-port wrappers hold only their macro and its wiring. Their
+input registers, clock gate, multiplexer and compare are one module,
+``sram_port``, whose address and data widths are parameters. The register file
+wrapper keeps its own input registers and multiplexer, because it splits a test
+access between the read and the write port, and it uses the same compare
+module (``sram_test_compare``) as ``sram_port``.
+
 Only the request register (``ren`` and ``wen`` in the register file wrapper) is
 reset. ``core_rst_n`` is synchronous, so the first clock edge of a reset clears
 it, and no macro is accessed after that until the reset ends. The data,

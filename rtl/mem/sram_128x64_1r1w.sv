@@ -35,15 +35,6 @@ module sram_128x64_1r1w (
   logic        bist_wen_q;
   logic [6:0]  bist_addr_q;
   logic [1:0]  bist_pattern_q;
-  logic        bist_check_q;
-  logic [1:0]  bist_expect_q;
-  logic        bist_error_q;
-
-  logic        even_all;
-  logic        even_any;
-  logic        odd_all;
-  logic        odd_any;
-  logic        bist_mismatch;
 
   logic        macro_ren;
   logic [6:0]  macro_raddr;
@@ -77,37 +68,33 @@ module sram_128x64_1r1w (
     .gated_clk   (bist_clk)
   );
 
-  // The expected value only selects among reductions of the even and odd
-  // bits, so that it does not fan out to every data bit.
-  assign even_all = &(rdata | {32{2'b10}});
-  assign even_any = |(rdata & {32{2'b01}});
-  assign odd_all = &(rdata | {32{2'b01}});
-  assign odd_any = |(rdata & {32{2'b10}});
-  assign bist_mismatch = (bist_expect_q[0] ? ~even_all : even_any) | (bist_expect_q[1] ? ~odd_all : odd_any);
-
-  // Test input and compare registers. A test read goes to the read
-  // port and a test write to the write port, so both ports are covered.
+  // Test input register. A test read goes to the read port and a test
+  // write to the write port, so both ports are covered.
   always_ff @(posedge bist_clk) begin
     if (!rst_n) begin
       bist_ren_q <= 1'b0;
       bist_wen_q <= 1'b0;
-      bist_check_q <= 1'b0;
-      bist_error_q <= 1'b0;
     end else begin
       bist_ren_q <= bist_req & ~bist_we;
       bist_wen_q <= bist_req & bist_we;
-      bist_check_q <= bist_ren_q;
-      bist_error_q <= bist_check_q & bist_mismatch;
     end
   end
 
   always_ff @(posedge bist_clk) begin
     bist_addr_q <= bist_addr;
     bist_pattern_q <= bist_pattern;
-    bist_expect_q <= bist_pattern_q;
   end
 
-  assign bist_error = bist_error_q;
+  sram_test_compare #(
+    .DATA_BITS (64)
+  ) u_compare (
+    .clk     (bist_clk),
+    .rst_n   (rst_n),
+    .read    (bist_ren_q),
+    .pattern (bist_pattern_q),
+    .rdata   (rdata),
+    .error   (bist_error)
+  );
 
   // macro input select
   assign macro_ren = test_bist_mode ? bist_ren_q : ren_q;
