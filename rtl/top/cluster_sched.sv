@@ -1,0 +1,409 @@
+// Batch scheduler, with dispatch tied to score arrival, the stream history and done collection
+//
+// The beat at the head of the score port goes to its lane when the lane has a
+// score credit, and a beat that opens a block also dispatches its stream, which
+// needs CONTROL.enable, no BIST and a lane that can take a command. A beat that
+// cannot go holds the port. Blocks close on score_last or their 128th beat, as
+// the lanes count, and a table of started streams gives cmd_fresh. The lanes'
+// done reports are summed per column, per half and at the root on their way to
+// the counters.
+
+module cluster_sched
+  import wfst_pkg::*;
+(
+  input  logic                          core_clk,
+  input  logic                          core_rst_n,
+  input  logic                          enable,
+  input  logic                          bist_mode,
+
+  // head of the score port
+  input  logic                          head_valid,
+  input  logic [9:0]                    head_stream,
+  input  logic                          head_last,
+  input  logic [LANES-1:0]              lane_credit,
+  output logic                          issue,
+
+  // STREAM_RESET writes
+  input  logic                          stream_reset,
+  input  logic [9:0]                    stream_reset_stream,
+
+  // lane commands
+  output logic [LANES-1:0]              cmd_valid,
+  input  logic [LANES-1:0]              cmd_ready,
+  output logic [LANES-1:0][6:0]         cmd_stream,
+  output logic [LANES-1:0]              cmd_fresh,
+
+  // lane reports
+  input  logic [LANES-1:0]              done_valid,
+  input  logic [LANES-1:0]              done_empty,
+  input  logic [LANES-1:0]              done_hit,
+  input  logic [LANES-1:0][15:0]        done_arcs,
+  input  logic [LANES-1:0][15:0]        done_decode_cycles,
+  input  logic [LANES-1:0][15:0]        done_frame_cycles,
+  input  logic [LANES-1:0][7:0]         done_misses,
+  input  logic [LANES-1:0][COUNT_W-1:0] done_evictions,
+  input  logic [LANES-1:0][3:0]         done_errors,
+
+  // to the registers
+  output logic [LANES-1:0]              lane_busy,
+  output logic [3:0]                    add_frames,
+  output logic [3:0]                    add_empty,
+  output logic [18:0]                   add_arcs,
+  output logic [18:0]                   add_hit_arcs,
+  output logic [18:0]                   add_hit_cycles,
+  output logic [18:0]                   add_frame_cycles,
+  output logic [10:0]                   add_misses,
+  output logic [12:0]                   add_evictions,
+  output logic [3:0]                    add_errors
+);
+
+  localparam int STREAMS = LANES * STREAMS_PER_LANE;
+
+  // lane state
+  logic [LANES-1:0]      block_open;
+  logic [LANES-1:0][6:0] block_beats;
+  logic [LANES-1:0]      available;
+  logic [LANES-1:0][1:0] hold;
+  logic [LANES-1:0][1:0] outstanding;
+  logic [LANES-1:0]      root_done;
+
+  // head decision
+  logic [2:0]       head_lane;
+  logic             head_first;
+  logic [LANES-1:0] can_dispatch;
+  logic             dispatch;
+
+  assign head_lane = head_stream[9:7];
+  assign head_first = !block_open[head_lane];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_can_dispatch
+    assign can_dispatch[lane] = enable && available[lane] && (hold[lane] == 2'd0);
+  end
+
+  assign issue = head_valid && !bist_mode && lane_credit[head_lane] &&
+                 (!head_first || can_dispatch[head_lane]);
+  assign dispatch = issue && head_first;
+
+  // blocks
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_block
+    logic issued;
+
+    assign issued = issue && (head_lane == 3'(lane));
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        block_open[lane] <= 1'b0;
+        block_beats[lane] <= 7'd0;
+      end else if (issued) begin
+        if (head_first) begin
+          block_open[lane] <= !head_last;
+          block_beats[lane] <= 7'd1;
+        end else begin
+          block_open[lane] <= !head_last && (block_beats[lane] != 7'd127);
+          block_beats[lane] <= block_beats[lane] + 7'd1;
+        end
+      end
+    end
+  end
+
+  // started table
+  logic [STREAMS-1:0] started;
+  logic               mark;
+  logic [9:0]         mark_stream;
+  logic               unmark;
+  logic [9:0]         unmark_stream;
+  logic               fresh;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      mark <= 1'b0;
+      unmark <= 1'b0;
+    end else begin
+      mark <= dispatch;
+      unmark <= stream_reset;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    mark_stream <= head_stream;
+    unmark_stream <= stream_reset_stream;
+  end
+
+  // A STREAM_RESET in the same cycle as the dispatch mark counts as later.
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_started
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        started[stream] <= 1'b0;
+      end else if (unmark && (unmark_stream == 10'(stream))) begin
+        started[stream] <= 1'b0;
+      end else if (mark && (mark_stream == 10'(stream))) begin
+        started[stream] <= 1'b1;
+      end
+    end
+  end
+
+  // a reset still being written counts as done
+  assign fresh = !started[head_stream] || (unmark && (unmark_stream == head_stream));
+
+  // command broadcast register
+  logic [LANES-1:0] broadcast_valid;
+  logic [6:0]       broadcast_stream;
+  logic             broadcast_fresh;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      broadcast_valid <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        broadcast_valid[lane] <= dispatch && (head_lane == 3'(lane));
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    broadcast_stream <= head_stream[6:0];
+    broadcast_fresh <= fresh;
+  end
+
+  // lane command registers under the columns
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_command
+    logic column_available;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        cmd_valid[lane] <= 1'b0;
+      end else if (broadcast_valid[lane]) begin
+        cmd_valid[lane] <= 1'b1;
+      end else if (cmd_ready[lane]) begin
+        cmd_valid[lane] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (broadcast_valid[lane]) begin
+        cmd_stream[lane] <= broadcast_stream;
+        cmd_fresh[lane] <= broadcast_fresh;
+      end
+    end
+
+    // The lane's ready reaches the decision two cycles late, so a dispatch
+    // holds its lane for three cycles, until the command is in the column
+    // register and its absence is no longer reported.
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        column_available <= 1'b0;
+        available[lane] <= 1'b0;
+        hold[lane] <= 2'd0;
+      end else begin
+        column_available <= cmd_ready[lane] && !cmd_valid[lane];
+        available[lane] <= column_available;
+        if (dispatch && (head_lane == 3'(lane))) begin
+          hold[lane] <= 2'd3;
+        end else if (hold[lane] != 2'd0) begin
+          hold[lane] <= hold[lane] - 2'd1;
+        end
+      end
+    end
+
+    // busy from dispatch to done report
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        outstanding[lane] <= 2'd0;
+      end else begin
+        outstanding[lane] <= outstanding[lane] + 2'(dispatch && (head_lane == 3'(lane))) -
+                             2'(root_done[lane]);
+      end
+    end
+
+    assign lane_busy[lane] = (outstanding[lane] != 2'd0);
+  end
+
+  // done reports, summed per column
+
+  // The adder starts from the registers and the valids choose its result, so
+  // the masking is off the carry path.
+  function automatic logic [16:0] pair_sum(input logic [15:0] a, input logic [15:0] b, input logic [1:0] take);
+    case (take)
+      2'b01:   pair_sum = 17'(a);
+      2'b10:   pair_sum = 17'(b);
+      2'b11:   pair_sum = 17'(a) + 17'(b);
+      default: pair_sum = 17'd0;
+    endcase
+  endfunction
+
+  logic [COLUMNS-1:0][1:0]  column_done;
+  logic [COLUMNS-1:0][1:0]  column_frames;
+  logic [COLUMNS-1:0][1:0]  column_empty;
+  logic [COLUMNS-1:0][16:0] column_arcs;
+  logic [COLUMNS-1:0][16:0] column_hit_arcs;
+  logic [COLUMNS-1:0][16:0] column_hit_cycles;
+  logic [COLUMNS-1:0][16:0] column_frame_cycles;
+  logic [COLUMNS-1:0][8:0]  column_misses;
+  logic [COLUMNS-1:0][10:0] column_evictions;
+  logic [COLUMNS-1:0][3:0]  column_errors;
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column_sum
+    logic [1:0]       valid;
+    logic [1:0]       hit;
+    logic [1:0]       empty;
+    logic [1:0][15:0] arcs;
+    logic [1:0][15:0] decode_cycles;
+    logic [1:0][15:0] frame_cycles;
+    logic [1:0][7:0]  misses;
+    logic [1:0][9:0]  evictions;
+    logic [1:0][3:0]  errors;
+
+    // the reports are registered at the column before any logic
+    for (genvar row = 0; row < 2; row++) begin : g_row
+      localparam int LANE = column + row * COLUMNS;
+
+      logic               valid_q;
+      logic               empty_q;
+      logic               hit_q;
+      logic [15:0]        arcs_q;
+      logic [15:0]        decode_cycles_q;
+      logic [15:0]        frame_cycles_q;
+      logic [7:0]         misses_q;
+      logic [COUNT_W-1:0] evictions_q;
+      logic [3:0]         errors_q;
+
+      always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+          valid_q <= 1'b0;
+        end else begin
+          valid_q <= done_valid[LANE];
+        end
+      end
+
+      always_ff @(posedge core_clk) begin
+        empty_q <= done_empty[LANE];
+        hit_q <= done_hit[LANE];
+        arcs_q <= done_arcs[LANE];
+        decode_cycles_q <= done_decode_cycles[LANE];
+        frame_cycles_q <= done_frame_cycles[LANE];
+        misses_q <= done_misses[LANE];
+        evictions_q <= done_evictions[LANE];
+        errors_q <= done_errors[LANE];
+      end
+
+      assign valid[row] = valid_q;
+      assign hit[row] = valid_q && hit_q;
+      assign empty[row] = valid_q && empty_q;
+      assign arcs[row] = arcs_q;
+      assign decode_cycles[row] = decode_cycles_q;
+      assign frame_cycles[row] = frame_cycles_q;
+      assign misses[row] = misses_q;
+      assign evictions[row] = evictions_q;
+      assign errors[row] = valid_q ? errors_q : 4'd0;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        column_done[column] <= 2'b00;
+        column_frames[column] <= 2'd0;
+        column_empty[column] <= 2'd0;
+        column_arcs[column] <= 17'd0;
+        column_hit_arcs[column] <= 17'd0;
+        column_hit_cycles[column] <= 17'd0;
+        column_frame_cycles[column] <= 17'd0;
+        column_misses[column] <= 9'd0;
+        column_evictions[column] <= 11'd0;
+        column_errors[column] <= 4'd0;
+      end else begin
+        column_done[column] <= valid;
+        column_frames[column] <= 2'(valid[0]) + 2'(valid[1]);
+        column_empty[column] <= 2'(empty[0]) + 2'(empty[1]);
+        column_arcs[column] <= pair_sum(arcs[0], arcs[1], valid);
+        column_hit_arcs[column] <= pair_sum(arcs[0], arcs[1], hit);
+        column_hit_cycles[column] <= pair_sum(decode_cycles[0], decode_cycles[1], hit);
+        column_frame_cycles[column] <= pair_sum(frame_cycles[0], frame_cycles[1], valid);
+        column_misses[column] <= 9'(pair_sum(16'(misses[0]), 16'(misses[1]), valid));
+        column_evictions[column] <= 11'(pair_sum(16'(evictions[0]), 16'(evictions[1]), valid));
+        column_errors[column] <= errors[0] | errors[1];
+      end
+    end
+  end
+
+  // half sums
+  logic [1:0][3:0]  half_done;
+  logic [1:0][2:0]  half_frames;
+  logic [1:0][2:0]  half_empty;
+  logic [1:0][17:0] half_arcs;
+  logic [1:0][17:0] half_hit_arcs;
+  logic [1:0][17:0] half_hit_cycles;
+  logic [1:0][17:0] half_frame_cycles;
+  logic [1:0][9:0]  half_misses;
+  logic [1:0][11:0] half_evictions;
+  logic [1:0][3:0]  half_errors;
+
+  for (genvar half = 0; half < 2; half++) begin : g_half_sum
+    localparam int A = 2 * half;
+    localparam int B = 2 * half + 1;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        half_done[half] <= 4'd0;
+        half_frames[half] <= 3'd0;
+        half_empty[half] <= 3'd0;
+        half_arcs[half] <= 18'd0;
+        half_hit_arcs[half] <= 18'd0;
+        half_hit_cycles[half] <= 18'd0;
+        half_frame_cycles[half] <= 18'd0;
+        half_misses[half] <= 10'd0;
+        half_evictions[half] <= 12'd0;
+        half_errors[half] <= 4'd0;
+      end else begin
+        half_done[half] <= {column_done[B], column_done[A]};
+        half_frames[half] <= 3'(column_frames[A]) + 3'(column_frames[B]);
+        half_empty[half] <= 3'(column_empty[A]) + 3'(column_empty[B]);
+        half_arcs[half] <= 18'(column_arcs[A]) + 18'(column_arcs[B]);
+        half_hit_arcs[half] <= 18'(column_hit_arcs[A]) + 18'(column_hit_arcs[B]);
+        half_hit_cycles[half] <= 18'(column_hit_cycles[A]) + 18'(column_hit_cycles[B]);
+        half_frame_cycles[half] <= 18'(column_frame_cycles[A]) + 18'(column_frame_cycles[B]);
+        half_misses[half] <= 10'(column_misses[A]) + 10'(column_misses[B]);
+        half_evictions[half] <= 12'(column_evictions[A]) + 12'(column_evictions[B]);
+        half_errors[half] <= column_errors[A] | column_errors[B];
+      end
+    end
+  end
+
+  // root sums
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      add_frames <= 4'd0;
+      add_empty <= 4'd0;
+      add_arcs <= 19'd0;
+      add_hit_arcs <= 19'd0;
+      add_hit_cycles <= 19'd0;
+      add_frame_cycles <= 19'd0;
+      add_misses <= 11'd0;
+      add_evictions <= 13'd0;
+      add_errors <= 4'd0;
+    end else begin
+      add_frames <= 4'(half_frames[0]) + 4'(half_frames[1]);
+      add_empty <= 4'(half_empty[0]) + 4'(half_empty[1]);
+      add_arcs <= 19'(half_arcs[0]) + 19'(half_arcs[1]);
+      add_hit_arcs <= 19'(half_hit_arcs[0]) + 19'(half_hit_arcs[1]);
+      add_hit_cycles <= 19'(half_hit_cycles[0]) + 19'(half_hit_cycles[1]);
+      add_frame_cycles <= 19'(half_frame_cycles[0]) + 19'(half_frame_cycles[1]);
+      add_misses <= 11'(half_misses[0]) + 11'(half_misses[1]);
+      add_evictions <= 13'(half_evictions[0]) + 13'(half_evictions[1]);
+      add_errors <= half_errors[0] | half_errors[1];
+    end
+  end
+
+  // done bits back in lane order, where half h holds columns 2h and 2h + 1 as {row 1, row 0}
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_root_done
+    localparam int COLUMN = lane % COLUMNS;
+    localparam int ROW = lane / COLUMNS;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        root_done[lane] <= 1'b0;
+      end else begin
+        root_done[lane] <= half_done[COLUMN / 2][2 * (COLUMN % 2) + ROW];
+      end
+    end
+  end
+
+endmodule
