@@ -483,8 +483,15 @@ undefined, but the cluster never hangs and its AXI traffic stays legal).
 STREAM_RESET and CONTROL may be written at any time. A flush while a lane
 decodes clears the cache at once, which can only cost misses.
 
-Clearing CONTROL.enable stops new dispatches. Blocks already started are
-finished.
+Clearing CONTROL.enable stops new dispatches. A first beat at the head of the
+score port then holds the port, so beats of blocks already started that are
+queued behind it wait as well, and they are finished once enable is set again.
+
+Requests that meet in one cycle have these outcomes. A STREAM_RESET written in
+the cycle in which its stream is dispatched counts as later, so the next
+dispatch of that stream is fresh. An error reported in the cycle in which the
+host clears its ERROR bit leaves the bit set. Counts reported in the cycle of
+CONTROL.clear counters are kept.
 
 Test access port
 ----------------
@@ -528,7 +535,7 @@ and bits 16:9, each lane's fail flag. Update-DR with bit 0 set starts the
 memory test in all lanes at once, but only while BIST mode is 1. The test of
 every macro takes under 50,000 core clock cycles, after which each lane's done
 flag is set, with its fail flag set if any read returned the wrong data. The
-flags stay until the next start.
+flags stay until the next start, or until BIST mode is cleared.
 
 While BIST mode is 1, no score beat and no new dispatch is accepted, and the
 macros hold no functional data afterwards. After BIST the host clears BIST
@@ -559,12 +566,16 @@ Resets
 
 ``core_rst_n`` is also the reset of the AXI interfaces and of the score
 stream, and the fabric and the acoustic engine reset their side with it.
-While any reset is asserted and for a few cycles after it ends, no port that
-it covers accepts a transfer: ``axi_arvalid``, ``axi_awvalid``,
-``axi_wvalid``, ``axi_rready``, ``axi_bready`` and ``score_ready`` are low
-during ``core_rst_n`` and rise at the earliest 3 core_clk cycles after it
-ends. A register access that meets a core reset waits, and completes after
-the core domain is out of reset. A register write whose request was raised
+No port accepts a transfer while the logic behind it is in reset. The core
+domain resets synchronously behind its reset synchronizer, so
+``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready``,
+``axi_bready`` and ``score_ready`` fall at most 3 core_clk cycles after
+``core_rst_n`` asserts (with core_clk running), stay low until it ends, and
+rise at the earliest 3 core_clk cycles after that. The fabric and the
+acoustic engine hold their side in reset for the whole pulse, so the first
+cycles of a reset carry no transfer. A register access that meets a core
+reset either completed before it (a write is then cleared by the reset) or
+waits and completes after the core domain is out of reset. A register write whose request was raised
 before ``reg_rst_n`` may take effect once or not at all, and a read is lost.
 After ``reg_rst_n`` ends, the first request is acknowledged normally.
 
