@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by working concrete
+cases through it, and every fault found is fixed in the plan. Bench runs are
+named by the testbench's ``+test`` argument, and runs that do not exist yet are
+marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Insert A (state S, cost 50) reads its slot and is written two cycles
+       later, because the wrapper registers the macro inputs. Insert C (state
+       S, cost 80) reads the same slot in between, misses the single
+       forwarding stage and overwrites 50 with 80, so the table depends on
+       insert order.
+     - serious
+     - Forward from every stage between the read and the macro write, the
+       youngest match winning. The older row compares are made a cycle early,
+       so only the distance-one compare and select stay in the one-cycle loop.
+     - bench run ``hazards`` (one slot at distances 1, 2 and 3, both cost
+       orders, every bank), model comparison in every run, the lane's placed
+       timing of the loop (planned)
+   * - 2
+     - With beam 10.0 and every continuation at 11.5 or more, a prune against
+       the beam alone drops every token and the stream ends, although the
+       final threshold would be 21.5.
+     - serious
+     - Prune during decode against the running minimum of the frame plus the
+       beam, and apply the exact prune at the spill. An early-pruned token
+       costs more than the final threshold, so the result does not depend on
+       when the minimum arrives.
+     - bench run ``hazards`` (every continuation above the beam), model
+       comparison in every run
+   * - 3
+     - The fetch sees the last-arc flag two cycles after the request, four
+       hashed inserts a cycle meet one drain per bank, and two-arc states fill
+       half a line, so four arcs a cycle are not reached.
+     - serious
+     - States are placed in regions by line count, so the fetch knows each
+       survivor's lines at issue. Inserts stall by credit. The rate is
+       measured in the decode phase on hits with full lines, and the plan
+       gives the whole-frame and mixed rates.
+     - bench run ``workload`` (``FIGURE arcs_per_cycle`` and the mixed
+       figure), bench run ``hazards`` (all arcs passing, no token lost)
+   * - 4
+     - A lane takes a beat every second cycle, so with one block at a time
+       each lane gets a block only every 2,048 cycles and idles most of the
+       time.
+     - serious
+     - ``score_stream`` travels with every beat, and blocks for different
+       lanes interleave beat by beat, so the port runs at one beat a cycle.
+       The reload overlaps the score load, and the plan states the cluster's
+       bounds.
+     - bench run ``scores`` (interleaved blocks, a block for a busy lane),
+       bench run ``workload``
+   * - 5
+     - At the cut beside the centre the converging buses need about 1,300
+       wires against 1,093 M4 and M6 tracks in a 30 µm strip.
+     - serious
+     - Reads are arbitrated per column and per half, the half merges sit
+       away from the centre, and the strip is sized from a count of the
+       widest cut at 65% of the M4 and M6 tracks (Greenfield-WFST plan, Strip
+       height from the widest cut).
+     - the top's global route, congestion map and overflow (planned, recorded
+       in runs)
+   * - 6
+     - At power-up ``trst_n`` is low and TCK is parked, so a synchronized TAP
+       reset never happens. A random test-mode bit then switches the macro
+       multiplexers to BIST and decoding fails.
+     - serious
+     - The TAP controller, the instruction register and the test-control
+       register use asynchronous set/reset flops cleared by ``trst_n``. The
+       test-control register also clears in Test-Logic-Reset.
+     - bench run ``resets`` (``trst_n`` with TCK stopped, then traffic), the
+       four-state reset simulation (planned)
+   * - 7
+     - A registered ``scan_en`` loads 1 at the first shift edge and its chain
+       neighbour's bit at the next, so the lane leaves shift in mid-load. Case
+       analysis at the lane's pins also cannot pass through a flop.
+     - serious
+     - ``scan_en`` and the static test inputs enter the lane unregistered,
+       buffered (``scan_en`` by its own tree), outside the chains, and held by
+       case analysis at the pins.
+     - scan shift simulation on the final netlist (planned), sign-off of the
+       shift and capture constraints (planned)
+   * - 8
+     - ``core_rst_n`` asserts after a spill's AW and six of its 16 W beats.
+       The fabric is still owed ten beats, which another lane's spill then
+       supplies at the wrong address.
+     - serious
+     - ``core_rst_n`` is the reset of both AXI interfaces and the fabric
+       resets its side with it. Every ready and valid comes from a flop that
+       the reset clears.
+     - bench run ``reset_transfers`` (core reset in mid-burst with the memory
+       model reset, an access in the first cycle after)
+   * - 9
+     - TDO launches on the falling edge. With half of TCK outside and a
+       sample on the next rising edge, TDO would have to leave the block at
+       the falling edge itself.
+     - serious
+     - The budget stays at half the period. The chip's TAP network samples
+       TDO on the next falling edge, which the specification and the
+       integration notes state and the constraints model.
+     - bench run ``tap`` (TDO changes on the falling edge and holds to the
+       next one), sign-off timing of ``tdo`` in every mode (planned)
+   * - 10
+     - The chains cross from ``core_clk`` flops to ``reg_clk`` flops at a
+       lockup latch, but with the clocks asynchronous in every mode the
+       stitch keeps no hold check.
+     - minor
+     - In shift both clocks come from one tester source with the same
+       10 ns waveform and are timed together.
+     - sign-off hold timing in shift (planned), scan shift simulation
+       (planned)
+   * - 11
+     - The macros stack to 836 µm against 330 µm of lane edge, so some
+       columns stand behind others with their M4 pins facing a macro's back.
+     - minor
+     - Macros stand in columns along both sides, and every column behind
+       another keeps a 3.5 µm escape channel routed out over the front column
+       on M5 and M6.
+     - floorplan check (``make check-floorplan``), the lane's global route
+       overflow (planned)
+   * - 12
+     - At ``ARC_LANES`` of 3, 5 or 6 the low hash bits cannot select a bank,
+       and a four-arc line no longer maps one arc to a bank.
+     - minor
+     - Banks are selected modulo ``ARC_LANES``, a line stays four arcs, and
+       the plan gives the mapping at every value.
+     - lint and elaboration of the RTL at ``ARC_LANES`` 2 to 6 (planned)
+   * - 13
+     - If the scheduler dispatches streams in its own order, a lane can wait
+       for a block that sits behind another lane's beats, which deadlocks the
+       score port, or decode one stream with another's scores.
+     - serious
+     - A stream is dispatched only when its block's first beat is at the head
+       of the score port, and the lane checks the stream number of every
+       beat.
+     - bench run ``scores`` (two streams of one lane in both orders, a
+       malformed block)
+   * - 14
+     - The reload interlock opened between spill bursts, so the next frame's
+       reload could read survivors that were not yet written.
+     - serious
+     - A stream's reload is blocked from the moment its table side closes
+       until the spill's last write response has returned and the count and
+       next beam are stored. The record is written after the last spill
+       response.
+     - bench run ``spill`` (a spill under write contention followed at once
+       by the stream's next block)
+   * - 15
+     - The arc cache had no invalidation, so stale or random tags could hit
+       after a graph change, a reset or a memory test.
+     - serious
+     - 256 valid bits in flops, cleared by the core reset and by
+       CONTROL.flush, which the host writes after a graph change and after
+       the memory test.
+     - bench runs ``registers`` (graph change and flush), ``tap`` (memory
+       test, core reset, changed graph) and ``spill`` (changed graph after a
+       core reset)
+   * - 16
+     - Credit for short bank queues counted at issue cannot sustain four arcs
+       a cycle, since 32 tokens in flight would need 32 free entries in every
+       bank.
+     - serious
+     - The destination is hashed as soon as it is known (cycle 3), and
+       entries are reserved only in the addressed banks. Lines already
+       fetched wait in a small buffer, whose flops are counted in the area.
+     - bench run ``workload`` (``FIGURE arcs_per_cycle`` at least 3.8),
+       bench run ``hazards`` (all arcs passing, no token lost)
