@@ -6,6 +6,7 @@ package wfst_pkg;
   localparam int ARC_LANES = 4;
   localparam int LANES = 8;
   localparam int STREAMS_PER_LANE = 128;
+  localparam int COLUMNS = LANES / 2;
 
   // token: state 24, cost 24, backpointer 16
   localparam int STATE_W = 24;
@@ -80,5 +81,13 @@ package wfst_pkg;
   localparam logic [9:0] REG_CNT_EMPTY = 10'h027;
 
   localparam logic [31:0] ID_VALUE = 32'h5746_0100;
+
+  // lane internals
+  localparam int INDEX_W = 9;
+  localparam int LINE_BUFFER_DEPTH = 5;
+  localparam int TOKEN_QUEUE_DEPTH = 12;
+  localparam int FRONTIER_BEATS = 16;
+  localparam int SPILL_BEATS = 4;
+  localparam int LONG_STATE_LINES = 64;
 
 endpackage
