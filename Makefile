@@ -1,0 +1,161 @@
+# Greenfield-WFST build: synthesis and the physical flow of each level
+#
+# Each stage writes its database and DEF under build/LEVEL/ and reruns only
+# when the content of its inputs changes. The tools that run each step are
+# named in tools/.
+
+THREADS ?= 8
+export THREADS
+SHELL := /bin/bash
+
+include tools/tools.mk
+include flow/asap7.mk
+
+LEVELS := wfst_lane wfst_cluster
+MODES := func shift capture bist
+STAGES := 1_synth 2_floorplan 3_taps 4_pdn 5_place
+
+rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_RTL := $(call rtl_files,designs/wfst_lane.json)
+CLUSTER_RTL := $(call rtl_files,design.json)
+ifneq ($(filter-out $(CLUSTER_RTL),$(wildcard rtl/*.sv rtl/*/*.sv)),)
+$(error design.json lists no $(filter-out $(CLUSTER_RTL),$(wildcard rtl/*.sv rtl/*/*.sv)))
+endif
+# The top is synthesized with the lane as a black box.
+CLUSTER_SYNTH_RTL = $(filter-out $(filter-out rtl/lane/wfst_lane.sv,$(filter rtl/lane/%,$(CLUSTER_RTL))),$(CLUSTER_RTL))
+
+.PHONY: all ci clean reports pictures check-floorplan early $(LEVELS) FORCE
+all: $(LEVELS)
+wfst_lane: build/wfst_lane/5_place.odb
+wfst_cluster: build/wfst_cluster/5_place.odb
+
+# A stamp changes only when the content of the files before it changes, so
+# a stage that depends on it reruns on a real edit and not on a new date.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run one step, keep its log, show the end of it on a failure
+define run_step
+	@echo "== $(2)"
+	@$(1) > $(2).log 2>&1 || { tail -n 40 $(2).log; exit 1; }
+endef
+
+# views of each level
+wfst_lane_LEFS = $(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS)
+wfst_lane_LIBS = $(SLOW_LIBS) $(LANE_MACRO_LIBS)
+wfst_lane_MACRO_LIBS = $(LANE_MACRO_LIBS)
+wfst_lane_BLACKBOXES =
+wfst_lane_SYNTH_RTL = $(LANE_RTL)
+LANE_CORNERS := slow typical fast
+LANE_ABSTRACT := build/wfst_lane/wfst_lane.lef $(foreach corner,$(LANE_CORNERS),build/wfst_lane/wfst_lane_$(corner).lib)
+wfst_cluster_LEFS = $(TECH_LEF) $(CELL_LEFS) build/wfst_lane/wfst_lane.lef
+wfst_cluster_LIBS = $(SLOW_LIBS) build/wfst_lane/wfst_lane_slow.lib
+wfst_cluster_MACRO_LIBS = build/wfst_lane/wfst_lane_slow.lib
+wfst_cluster_BLACKBOXES = wfst_lane
+wfst_cluster_SYNTH_RTL = $(CLUSTER_SYNTH_RTL)
+
+# synthesis
+# $(1) level, $(2) its design description, $(3) further inputs
+define synth_rules
+build/$(1)/1_synth.inputs: $$($(1)_SYNTH_RTL) $(2) $(3) tools/synth.tcl $(wildcard constraints/$(1)/*.sdc) flow/asap7.mk FORCE
+	$$(content_stamp)
+
+build/$(1)/1_synth.v: build/$(1)/1_synth.inputs
+	@printf '%s\n' $$($(1)_SYNTH_RTL) > build/$(1)/rtl.f
+	$$(call run_step,SYNTH_TOP=$(1) SYNTH_OUT=build/$(1)/synth SYNTH_SDC=constraints/$(1)/flow.sdc \
+	  SYNTH_LIBS="$$(SLOW_LIBS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" SYNTH_LEFS="$$($(1)_LEFS)" \
+	  SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" SYNTH_FILELIST=build/$(1)/rtl.f $$(SYNTHESIZE),build/$(1)/1_synth)
+	@cp build/$(1)/synth/synth.v $$@
+endef
+
+$(eval $(call synth_rules,wfst_lane,designs/wfst_lane.json,))
+$(eval $(call synth_rules,wfst_cluster,design.json,$(LANE_ABSTRACT)))
+
+# physical stages: floorplan, taps and scan flops, power grid, placement
+# $(1) level, $(2) stage, $(3) its input netlist or database, $(4) its script, then further inputs
+define stage_rules
+build/$(1)/$(2).inputs: $(3) $(4) $(FLOW_COMMON) $(wildcard constraints/$(1)/*.sdc) FORCE
+	$$(content_stamp)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).inputs
+	$$(call run_step,$$(call flow_env,$(1),$(3)) FLOW_OUT=build/$(1)/$(2) $$(LAYOUT) $(firstword $(4)),build/$(1)/$(2))
+endef
+
+flow_env = FLOW_TOP=$(1) FLOW_LEFS="$($(1)_LEFS)" FLOW_LIBS="$($(1)_LIBS)" \
+  FLOW_SDC=constraints/$(1)/flow.sdc FLOW_PINS=flow/pins/$(1).order FLOW_HOOKS=tools/hooks \
+  FLOW_$(if $(filter %.v,$(2)),NETLIST,DB)=$(2)
+FLOW_COMMON := flow/load.tcl flow/asap7.mk $(wildcard tools/hooks/*.tcl)
+
+define level_stages
+$(eval $(call stage_rules,$(1),2_floorplan,build/$(1)/1_synth.v,flow/$(1)/floorplan.tcl flow/$(1)/level.tcl flow/pins.tcl flow/pins/$(1).order))
+$(eval $(call stage_rules,$(1),3_taps,build/$(1)/2_floorplan.odb,flow/taps.tcl flow/$(1)/level.tcl))
+$(eval $(call stage_rules,$(1),4_pdn,build/$(1)/3_taps.odb,flow/$(1)/pdn.tcl flow/$(1)/level.tcl))
+$(eval $(call stage_rules,$(1),5_place,build/$(1)/4_pdn.odb,flow/place.tcl flow/$(1)/level.tcl flow/scan_stitch.tcl))
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
+
+# lane abstract for the top, from the placed lane: its LEF and one timing
+# view for each corner, each written in a session of its own
+slow_LIBS = $(SLOW_LIBS)
+typical_LIBS = $(TYPICAL_LIBS)
+fast_LIBS = $(FAST_LIBS)
+
+build/wfst_lane/abstract.inputs: build/wfst_lane/5_place.odb flow/abstract.tcl $(FLOW_COMMON) $(wildcard constraints/wfst_lane/*.sdc) FORCE
+	$(content_stamp)
+
+# $(1) corner
+define abstract_rules
+build/wfst_lane/wfst_lane_$(1).lib: build/wfst_lane/abstract.inputs
+	$$(call run_step,$$(call flow_env,wfst_lane,build/wfst_lane/5_place.odb) FLOW_LIBS="$$($(1)_LIBS) $$(LANE_MACRO_LIBS)" \
+	  FLOW_ABSTRACT=1 FLOW_CORNER=$(1) FLOW_OUT=build/wfst_lane/wfst_lane $$(LAYOUT) flow/abstract.tcl,build/wfst_lane/abstract_$(1))
+endef
+$(foreach corner,$(LANE_CORNERS),$(eval $(call abstract_rules,$(corner))))
+build/wfst_lane/wfst_lane.lef: build/wfst_lane/wfst_lane_slow.lib ;
+
+# placed timing in every mode
+# $(1) level, $(2) mode
+define report_rules
+build/$(1)/5_place.$(2).rpt: build/$(1)/5_place.odb flow/report.tcl constraints/$(1)/$(2).sdc
+	$$(call run_step,$$(call flow_env,$(1),build/$(1)/5_place.odb) FLOW_SDC=constraints/$(1)/$(2).sdc \
+	  FLOW_REPORT=$$@ $$(LAYOUT) flow/report.tcl,build/$(1)/5_place.$(2))
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call report_rules,$(level),$(mode)))))
+REPORTS := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),build/$(level)/5_place.$(mode).rpt))
+
+reports: $(REPORTS)
+	@for report in $^; do printf '%-40s %s\n' $$report "$$(head -n 1 $$report)"; done
+
+# pictures of the placed levels
+build/%/5_place.png: build/%/5_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$($*_LEFS)" FLOW_DEF=$< FLOW_OUT=$@ FLOW_RESOLUTION=0.2 \
+	  openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(basename $@).picture.log 2>&1
+pictures: $(foreach level,$(LEVELS),build/$(level)/5_place.png)
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS))
+
+# the placed levels against the floorplan and scan targets
+build/%/5_place.def: build/%/5_place.odb ;
+
+lef_args = $(foreach lef,$(1),--lef $(lef))
+LANE_CHECK_LEFS := $(CELL_LEFS) $(LANE_MACRO_LEFS)
+CLUSTER_CHECK_LEFS := $(CELL_LEFS) build/wfst_lane/wfst_lane.lef
+
+check-floorplan: build/wfst_lane/5_place.def build/wfst_cluster/5_place.def
+	python3 scripts/check_floorplan.py wfst_lane build/wfst_lane/5_place.def $(call lef_args,$(LANE_CHECK_LEFS))
+	python3 scripts/check_floorplan.py wfst_cluster build/wfst_cluster/5_place.def $(call lef_args,$(CLUSTER_CHECK_LEFS))
+	@# The check must also catch a lane whose first west macro is turned to face the die edge.
+	sed '0,/ fakeram_256x64 + FIXED ( [0-9]* [0-9]* ) FN ;/s/ ) FN ;/ ) N ;/' build/wfst_lane/5_place.def > build/wfst_lane/turned_macro.def
+	! python3 scripts/check_floorplan.py wfst_lane build/wfst_lane/turned_macro.def $(call lef_args,$(LANE_CHECK_LEFS)) > build/wfst_lane/turned_macro.txt
+	grep -q '^FAIL macro orientation' build/wfst_lane/turned_macro.txt
+	grep -q '^FAIL pin edges' build/wfst_lane/turned_macro.txt
+
+# sign-off's early checks of the constraints and taps on each placed level
+early: build/wfst_lane/5_place.def build/wfst_cluster/5_place.def
+	signoff run signoff/wfst_lane.toml --early build/wfst_lane/5_place.def
+	signoff run signoff/wfst_cluster.toml --early build/wfst_cluster/5_place.def
+
+ci: all reports check-floorplan early

@@ -1,0 +1,3 @@
+# Cluster, functional mode
+set mode func
+source [file join [file dirname [info script]] cluster.sdc]

@@ -1,0 +1,11 @@
+# Abstract of a placed block for the level above: its LEF, and the timing
+# view of the one corner whose libraries this session read
+
+source flow/load.tcl
+
+set corner $::env(FLOW_CORNER)
+estimate_parasitics -placement
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUT).lef
+}
+write_timing_model -library_name $::env(FLOW_TOP)_$corner $::env(FLOW_OUT)_$corner.lib

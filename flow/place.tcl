@@ -1,0 +1,41 @@
+# Global and detailed placement, with design and timing repair on estimated wires
+
+source flow/load.tcl
+source flow/$::env(FLOW_TOP)/level.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE_CELLS)
+
+set place_density 0.65
+global_placement -timing_driven -routability_driven -density $place_density
+
+# The scan chains follow the placement, and repair then sees their wires.
+source flow/scan_stitch.tcl
+
+# Every port gets a buffer, and scan_en, which case analysis holds, its own
+# tree, since repair leaves held ports alone unless told.
+buffer_ports
+estimate_parasitics -placement
+repair_design -case_ports
+
+repair_timing -setup
+detailed_placement
+check_placement
+
+# every supply pin of the new cells on its net
+global_connect
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  error "$open_supplies supply pins are on no net"
+}
+stage_hook place
+
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def

@@ -1,0 +1,35 @@
+# Timing of a stage's database in one mode, with estimated wires
+
+source flow/load.tcl
+
+if {[info exists ::env(FLOW_ROUTED)]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+stage_hook report
+
+set report $::env(FLOW_REPORT)
+check_setup -verbose > $report.check
+report_worst_slack -max -digits 1 > $report
+report_tns -digits 1 >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
+
+# the worst paths of each kind, since a port budget can hide the logic behind it
+set kinds [list \
+  registers [list -from [all_registers -clock_pins] -to [all_registers -data_pins]] \
+  inputs [list -from [all_inputs -no_clocks]] \
+  outputs [list -to [all_outputs]]]
+foreach {kind where} $kinds {
+  report_checks -path_delay max {*}$where -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report.$kind
+}
+
+# An unconstrained endpoint or any other gap in the constraints stops the flow.
+set check [open $report.check]
+set gaps [string trim [read $check]]
+close $check
+if {$gaps ne ""} {
+  puts $gaps
+  error "constraints of $::env(FLOW_SDC) leave gaps, listed in $report.check"
+}

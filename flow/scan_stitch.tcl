@@ -1,0 +1,242 @@
+# Scan chains stitched by placement, after a first global placement
+#
+# Flops are cut into chains of equal length by place. In a lane, chain k takes
+# the k-th share of the flops from the west and runs through it in narrow
+# columns, up one and down the next, from scan_in[k] back to scan_out[k] on the
+# south edge. At the top, chain k runs through its share of the top's flops, a
+# lockup latch, its lane's segment, a second lockup latch and one more top
+# flop to scan_out[k].
+# A latch also sits where a top segment passes from reg_clk flops to core_clk
+# flops, and wherever two flops in a row lie more than scan_stitch_limit apart.
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set scan_stitch_limit 24.0
+set column_width 4.0
+set latches 0
+
+# the flops of each scan clock, with their places
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [get_name [lindex [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/CLK] clocks] 0]]
+  lassign [$inst getLocation] x y
+  dict lappend flops $clock [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc port_net {name} {
+  return [[[ord::get_db_block] findBTerm $name] getNet]
+}
+
+# a lockup latch placed at x, y (um), clocked like the flop before it, onto
+# a new net or the one given; returns its output net
+proc lockup_latch {name data clock_net x y {out ""}} {
+  global block latch_master dbu latches
+  set latch [odb::dbInst_create $block $latch_master $name]
+  $latch setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $latch setPlacementStatus PLACED
+  if {$out eq ""} {
+    set out [odb::dbNet_create $block ${name}_q]
+  }
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm Q] connect $out
+  incr latches
+  return $out
+}
+
+# SI of each flop from the QN of the one before, starting at the net given,
+# with a latch ahead of a flop that lies too far from the last; returns the
+# QN net of the last flop
+proc stitch {name head members} {
+  global scan_stitch_limit
+  set net $head
+  set last {}
+  set index 0
+  foreach member $members {
+    lassign $member inst x y
+    if {[llength $last]} {
+      lassign $last last_inst last_x last_y
+      if {abs($x - $last_x) + abs($y - $last_y) > $scan_stitch_limit} {
+        set clock_net [[$last_inst findITerm CLK] getNet]
+        set net [lockup_latch ${name}_$index $net $clock_net [expr {($x + $last_x) / 2}] [expr {($y + $last_y) / 2}]]
+      }
+    }
+    set scan_in [$inst findITerm SI]
+    $scan_in disconnect
+    $scan_in connect $net
+    set net [[$inst findITerm QN] getNet]
+    set last $member
+    incr index
+  }
+  return $net
+}
+
+# The RTL ties the scan outputs low. Once a port leaves such a net, the net
+# and the tie cells or buffers that only fed it go.
+proc drop_unloaded {net} {
+  if {[llength [$net getBTerms]]} return
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads]} return
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    drop_unloaded $input
+  }
+}
+
+# equal shares of a list, in order
+proc shares {items count} {
+  set total [llength $items]
+  set parts {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend parts [lrange $items [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+  }
+  return $parts
+}
+
+# columns of about the given width from the first x, up one and down the
+# next; an even count of columns ends the run where it began, at the south
+proc serpentine {members width {even 0}} {
+  set xs [lmap member $members { lindex $member 1 }]
+  set low [tcl::mathfunc::min {*}$xs]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - $low}]
+  set count [expr {max(1, int(ceil($span / $width)))}]
+  if {$even && $count % 2} {
+    incr count
+  }
+  set step [expr {($span + 1e-3) / $count}]
+  set keyed [lmap member $members {
+    lassign $member inst x y
+    set column [expr {int(($x - $low) / $step)}]
+    list [expr {$column * 1e6 + ($column % 2 ? -$y : $y)}] $member
+  }]
+  return [lmap pair [lsort -real -index 0 $keyed] { lindex $pair 1 }]
+}
+
+if {$::env(FLOW_TOP) eq "wfst_lane"} {
+  # lane: shares of the flops from the west, each up and back down
+  set members [lsort -real -index 1 [dict get $flops core_clk]]
+  set chain 0
+  foreach share [shares $members $scan_chains] {
+    set tail [stitch scan_lockup_${chain} [port_net scan_in\[$chain\]] [serpentine $share $column_width 1]]
+    set port [$block findBTerm scan_out\[$chain\]]
+    set tied [$port getNet]
+    $port disconnect
+    $port connect $tail
+    drop_unloaded $tied
+    incr chain
+  }
+} else {
+  # top: flops from west to east, reg_clk flops at the head, so that the
+  # chains of the western lanes take the western flops
+  set strip_top [expr {[lindex [lsort -real [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "wfst_lane"} continue
+    expr {[lindex [$inst getLocation] 1] / double($dbu)}
+  }]] 0] - 1.0}]
+  set strip [lmap member [dict get $flops core_clk] { if {[lindex $member 2] < $strip_top} { set member } else continue }]
+  set members [concat [lsort -real -index 1 [dict get $flops reg_clk]] [lsort -real -index 1 [dict get $flops core_clk]]]
+
+  set lanes [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "wfst_lane"} {
+      regexp {(\d+)} [$inst getName] -> lane
+      dict set lanes $lane $inst
+    }
+  }
+  set lanes_per_chain [expr {$scan_chains / [dict size $lanes]}]
+  set order {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set lane_inst [dict get $lanes [expr {$chain / $lanes_per_chain}]]
+    lappend order [list $chain [lindex [$lane_inst getLocation] 0]]
+  }
+  set order [lmap pair [lsort -integer -index 1 $order] { lindex $pair 0 }]
+  set reg_flops [dict create]
+  foreach member [dict get $flops reg_clk] {
+    dict set reg_flops [lindex $member 0] 1
+  }
+
+  # The core_clk flop nearest each chain's scan_out pin follows the lane, so
+  # that the chain ends on a rising edge and the latch after the lane sits
+  # inside it. These tails leave the shares before they are cut.
+  set tails [dict create]
+  set taken [dict create]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set bbox [[lindex [[$block findBTerm scan_out\[$chain\]] getBPins] 0] getBBox]
+    set out_x [expr {[$bbox xMin] / double($dbu)}]
+    set out_y [expr {[$bbox yMin] / double($dbu)}]
+    set best {}
+    set best_distance 1e9
+    foreach member $strip {
+      lassign $member inst x y
+      set distance [expr {abs($x - $out_x) + abs($y - $out_y)}]
+      if {$distance < $best_distance && ![dict exists $taken $inst]} {
+        set best $member
+        set best_distance $distance
+      }
+    }
+    dict set tails $chain $best
+    dict set taken [lindex $best 0] 1
+  }
+  set members [lmap member $members { if {[dict exists $taken [lindex $member 0]]} continue else { set member } }]
+
+  foreach chain $order segment [shares $members $scan_chains] {
+    set lane_inst [dict get $lanes [expr {$chain / $lanes_per_chain}]]
+    set bit [expr {$chain % $lanes_per_chain}]
+    lassign [$lane_inst getLocation] lane_x lane_y
+    set below [expr {$lane_y / double($dbu) - 3.0}]
+    set head [port_net scan_in\[$chain\]]
+    [$lane_inst findITerm scan_in\[$bit\]] disconnect
+
+    set tail [dict get $tails $chain]
+
+    # reg_clk flops first, with a latch where the segment passes to core_clk
+    # each part up and back down its own columns, so it begins and ends at the strip
+    set reg_part [lmap member $segment { if {[dict exists $reg_flops [lindex $member 0]]} { set member } else continue }]
+    set core_part [lmap member $segment { if {[dict exists $reg_flops [lindex $member 0]]} continue else { set member } }]
+    if {[llength $reg_part]} {
+      set reg_part [serpentine $reg_part $column_width 1]
+    }
+    if {[llength $core_part]} {
+      set core_part [serpentine $core_part $column_width 1]
+    }
+    set net $head
+    if {[llength $reg_part]} {
+      set net [stitch scan_lockup_reg_${chain} $net $reg_part]
+      lassign [lindex $reg_part end] last_inst x y
+      set net [lockup_latch scan_lockup_cross_$chain $net [[$last_inst findITerm CLK] getNet] $x $y]
+    }
+    set net [stitch scan_lockup_${chain} $net $core_part]
+
+    # into the lane and out again, each through a latch under the lane's pin
+    set pin_in [$lane_inst findITerm scan_in\[$bit\]]
+    set pin_x [expr {[lindex [$pin_in getAvgXY] 1] / double($dbu)}]
+    set clock_net [expr {[llength $core_part] ? [[[lindex $core_part end 0] findITerm CLK] getNet] : [port_net core_clk]}]
+    $pin_in connect [lockup_latch scan_lockup_in_$chain $net $clock_net $pin_x $below]
+
+    set pin_out [$lane_inst findITerm scan_out\[$bit\]]
+    set pin_x [expr {[lindex [$pin_out getAvgXY] 1] / double($dbu)}]
+    set port_side [$pin_out getNet]
+    $pin_out disconnect
+    set from_lane [odb::dbNet_create $block scan_from_lane_$chain]
+    $pin_out connect $from_lane
+    set net [lockup_latch scan_lockup_out_$chain $from_lane [[$lane_inst findITerm core_clk] getNet] $pin_x $below]
+    set net [stitch scan_lockup_tail_${chain} $net [list $tail]]
+    set port [$block findBTerm scan_out\[$chain\]]
+    $port disconnect
+    $port connect $net
+    if {![llength [$port_side getITerms]] && ![llength [$port_side getBTerms]]} {
+      odb::dbNet_destroy $port_side
+    }
+  }
+}
+puts "Scan chains: $scan_chains stitched, $latches lockup latches"

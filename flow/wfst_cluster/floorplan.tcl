@@ -1,0 +1,58 @@
+# Cluster floorplan: two rows of four lanes over the top's strip, pins on the south and west edges
+
+source flow/load.tcl
+source flow/wfst_cluster/level.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline
+# Column k holds lane k below and lane k + 4 above. The strip under the lower
+# row carries the converging buses and the top's logic.
+set lane_master [$db findMaster wfst_lane]
+set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
+set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
+set columns 4
+set channel 12.0
+set strip 58.0
+set edge_margin 2.16
+set die_width [expr {$columns * $lane_width + ($columns - 1) * $channel + 2 * $edge_margin}]
+set die_height [expr {$strip + 2 * $lane_height + $channel + $edge_margin}]
+set die_width [expr {ceil($die_width / 0.54) * 0.54}]
+set die_height [expr {ceil($die_height / 0.54) * 0.54}]
+set core_margin 1.08
+puts [format "Cluster outline: %.2f x %.2f um, lanes %.2f x %.2f um" $die_width $die_height $lane_width $lane_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# lanes
+set lanes [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "wfst_lane"} continue
+  $inst getName
+}]]
+if {[llength $lanes] != 2 * $columns} {
+  error "found [llength $lanes] lanes, not [expr {2 * $columns}]"
+}
+set left [expr {($die_width - $columns * $lane_width - ($columns - 1) * $channel) / 2.0}]
+foreach name $lanes {
+  regexp {(\d+)} $name -> lane
+  set column [expr {$lane % $columns}]
+  set row [expr {$lane / $columns}]
+  set x [expr {floor(($left + $column * ($lane_width + $channel)) / $site_width + 0.001) * $site_width}]
+  set y [expr {floor(($strip + $row * ($lane_height + $channel)) / 0.27 + 0.001) * 0.27}]
+  place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation R0 -exact
+}
+
+# pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_corner_margin 3.0
+set pin_centre_pitch 0.096
+source flow/pins.tcl
+
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def

@@ -1,0 +1,20 @@
+# Cluster settings that every stage reads
+
+set site asap7sc7p5t
+set site_width 0.054
+set macro_halo 2.0
+set macro_masters {wfst_lane}
+set scan_clocks {core_clk reg_clk}
+set scan_exclude {u_tap.* *meta_q*}
+set scan_chains 64
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# The platform leaves M8 and M9 without resistance; these are the extraction
+# rules' values, which the grid's drop needs.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The test-control bits leave the TAP through two named buffers, which the
+# constraints of every mode hold, so no repair may remove them.
+set_dont_touch [get_cells {u_test.u_hold_bist_mode u_test.u_hold_reset_bypass}]
