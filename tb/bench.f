@@ -1,0 +1,52 @@
+rtl/wfst_pkg.sv
+rtl/common/clock_gate.sv
+rtl/common/sync_bit.sv
+rtl/common/sync_reset.sv
+rtl/mem/sram_128x64.sv
+rtl/mem/sram_128x64_1r1w.sv
+rtl/mem/sram_256x128.sv
+rtl/mem/sram_256x32.sv
+rtl/mem/sram_256x64.sv
+rtl/mem/sram_port.sv
+rtl/mem/sram_test_compare.sv
+rtl/lane/lane_arc_cache.sv
+rtl/lane/lane_arc_fetch.sv
+rtl/lane/lane_arc_unit.sv
+rtl/lane/lane_beam.sv
+rtl/lane/lane_bist.sv
+rtl/lane/lane_ctrl.sv
+rtl/lane/lane_frontier.sv
+rtl/lane/lane_io.sv
+rtl/lane/lane_mem.sv
+rtl/lane/lane_score_load.sv
+rtl/lane/lane_skid.sv
+rtl/lane/lane_spill.sv
+rtl/lane/lane_token_table.sv
+rtl/lane/wfst_lane.sv
+rtl/top/arbiter_rr2.sv
+rtl/top/cluster_axi_rd.sv
+rtl/top/cluster_axi_wr.sv
+rtl/top/cluster_regs.sv
+rtl/top/cluster_sched.sv
+rtl/top/cluster_score.sv
+rtl/top/cluster_tap.sv
+rtl/top/cluster_test.sv
+rtl/top/config_register.sv
+rtl/top/merge_register.sv
+rtl/top/merge_slice.sv
+rtl/top/skid_buffer.sv
+rtl/top/wfst_cluster.sv
+models/fakeram7_128x64.sv
+models/fakeram7_256x32.sv
+models/fakeram_256x128.sv
+models/fakeram_256x64.sv
+models/fakeregfile_128x64.sv
+tb/wfst_model.sv
+tb/wfst_stim.sv
+tb/wfst_axi_memory.sv
+tb/wfst_score_source.sv
+tb/wfst_clocks.sv
+tb/wfst_reg_driver.sv
+tb/wfst_tap_driver.sv
+tb/wfst_bench.sv
+tb/wfst_tb.sv

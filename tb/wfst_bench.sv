@@ -1,0 +1,1801 @@
+// Test sequences and the stream-frame checker of the testbench
+
+package wfst_bench;
+
+  import wfst_pkg::*;
+  import wfst_model::*;
+  import wfst_stim::*;
+  import wfst_axi::*;
+  import wfst_scores::*;
+
+  class StreamPending;
+    FrameResult frames[$];
+  endclass
+
+  class Bench;
+    virtual wfst_clocks sys;
+    virtual wfst_reg_driver regs;
+    virtual wfst_tap_driver tap;
+    AxiMemory axi;
+    ScoreSource scores;
+    int hold_cycles;
+    int longest_hold;
+    int hold_lane;
+    bit trace;
+
+    // -------------------------------------------------------------------
+    // run state
+
+    Reference model;
+    Rng rng;
+    string test_name;
+    int seed;
+    int errors;
+    longint core_cycle;
+    longint reset_release_cycle;
+    bit bist_mode;
+    realtime limit_ns;
+    realtime last_progress;
+
+    StreamPending pending[1024];
+    int pending_total;
+    beat_t spilled[int];
+    int spilled_count[1024];
+    bit reload_seen[int];
+    int reload_count[1024];
+    int records_seen;
+    longint collisions_sum;
+    bit collisions_saturated;
+    longint misses_seen;
+    longint tokens_total;
+    longint passed_total;
+    int flag_counts[5];
+    longint frame_cycle_floor;
+    int started_count[1024];
+    int recorded_count[1024];
+    int overlaps;
+
+    function new(virtual wfst_clocks clocks, virtual wfst_reg_driver register_port,
+                 virtual wfst_tap_driver test_port, string name, int seed_value);
+      sys = clocks;
+      trace = $test$plusargs("trace");
+      regs = register_port;
+      tap = test_port;
+      test_name = name;
+      seed = seed_value;
+      rng = new(seed);
+      model = new();
+      axi = new(model, seed * 3 + 1);
+      scores = new(seed * 5 + 2);
+      for (int s = 0; s < 1024; s++) begin
+        pending[s] = new();
+        spilled_count[s] = 0;
+        reload_count[s] = 0;
+        started_count[s] = 0;
+        recorded_count[s] = 0;
+      end
+      errors = 0;
+      core_cycle = 0;
+      bist_mode = 0;
+      pending_total = 0;
+      records_seen = 0;
+      collisions_sum = 0;
+      collisions_saturated = 0;
+      misses_seen = 0;
+      tokens_total = 0;
+      passed_total = 0;
+      overlaps = 0;
+      frame_cycle_floor = 0;
+      foreach (flag_counts[f])
+        flag_counts[f] = 0;
+      hold_lane = -1;
+      hold_cycles = 0;
+      longest_hold = 0;
+      limit_ns = 0;
+      last_progress = 0;
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (errors <= 30)
+        $display("ERROR %0t [%s seed %0d] %s", $realtime, test_name, seed, text);
+    endfunction
+
+    function int total_errors();
+      return errors + axi.errors + regs.errors + tap.errors;
+    endfunction
+
+    task finish();
+      #1;
+      $display("checked %0d stream-frames in %0d core cycles: %0d empty, %0d fresh, %0d malformed blocks, %0d AXI errors, %0d bad last flags",
+               records_seen, core_cycle, flag_counts[0], flag_counts[1], flag_counts[2], flag_counts[3], flag_counts[4]);
+      if (total_errors() == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("%0d errors", total_errors());
+        $display("BENCH FAIL");
+      end
+      $finish;
+    endtask
+
+    // -------------------------------------------------------------------
+    // checks on every answered write and accepted read
+
+    function void drop_pending();
+      for (int s = 0; s < 1024; s++)
+        pending[s].frames.delete();
+      pending_total = 0;
+      spilled.delete();
+      reload_seen.delete();
+      foreach (spilled_count[s]) begin
+        spilled_count[s] = 0;
+        reload_count[s] = 0;
+      end
+    endfunction
+
+    function string token_text(token_t token);
+      return $sformatf("(state %0d cost %0d bp %0d)", token[23:0], token[47:24], token[63:48]);
+    endfunction
+
+    function void check_reload(Burst burst);
+      int stream;
+      FrameResult expected;
+      stream = burst.stream();
+      if (pending[stream].frames.size() == 0) begin
+        fail($sformatf("reload of stream %0d, which has no block", stream));
+        return;
+      end
+      expected = pending[stream].frames[0];
+      if (expected.fresh) begin
+        fail($sformatf("stream %0d frame %0d: reload while a fresh stream-frame is pending", stream, expected.frame));
+        return;
+      end
+      if (burst.address[12] != expected.reload_half[0])
+        fail($sformatf("stream %0d frame %0d: reload of half %0d", stream, expected.frame, burst.address[12]));
+      for (int k = 0; k < burst.length; k++) begin
+        int beat;
+        beat = int'(burst.address[11:5]) + k;
+        if (beat >= expected.reload_beats)
+          fail($sformatf("stream %0d frame %0d: reload of beat %0d past %0d survivors", stream, expected.frame,
+                         beat, (expected.reload_beats)));
+        if (reload_seen.exists(stream * 128 + beat))
+          fail($sformatf("stream %0d frame %0d: beat %0d reloaded twice", stream, expected.frame, beat));
+        reload_seen[stream * 128 + beat] = 1;
+        reload_count[stream]++;
+      end
+    endfunction
+
+    function void record_spill(Burst burst);
+      int stream;
+      int half;
+      stream = burst.stream();
+      half = burst.address[12];
+      if (pending[stream].frames.size() == 0) begin
+        fail($sformatf("spill of stream %0d, which has no block", stream));
+        return;
+      end
+      if (half != pending[stream].frames[0].frame % 2)
+        fail($sformatf("stream %0d frame %0d: spill to half %0d", stream, pending[stream].frames[0].frame, half));
+      for (int k = 0; k < burst.length; k++) begin
+        int key;
+        key = stream * 256 + half * 128 + int'(burst.address[11:5]) + k;
+        if (spilled.exists(key))
+          fail($sformatf("stream %0d: survivor beat %0d written twice", stream, key % 128));
+        spilled[key] = burst.beats[k];
+        spilled_count[stream]++;
+      end
+    endfunction
+
+    function void check_record(Burst burst);
+      beat_t seen;
+      int stream;
+      int frame;
+      FrameResult expected;
+      string where;
+      seen = burst.beats[0];
+      stream = int'(seen[25:16]);
+      frame = int'(seen[15:0]);
+      where = $sformatf("stream %0d frame %0d", stream, frame);
+      if (burst.address[39:5] != model.record_address(stream, frame))
+        fail($sformatf("%s: record at 0x%0h", where, burst.address));
+      if (pending[stream].frames.size() == 0) begin
+        fail($sformatf("%s: record without a block", where));
+        return;
+      end
+      expected = pending[stream].frames.pop_front();
+      pending_total--;
+      recorded_count[stream]++;
+      if (scores.outstanding[stream >> 7] > 0)
+        scores.outstanding[stream >> 7]--;
+      records_seen++;
+      last_progress = $realtime;
+      where = $sformatf("stream %0d frame %0d (lane %0d)", stream, expected.frame, stream >> 7);
+
+      // record words
+      for (int w = 0; w < 8; w++)
+        if (((seen[32*w +: 32] ^ expected.record[w]) & expected.record_mask[w]) != 0)
+          fail($sformatf("%s: record word %0d is 0x%08h, expected 0x%08h", where, w, seen[32*w +: 32],
+                         expected.record[w]));
+      if (seen[63:58] != 0 || seen[47:42] != 0)
+        fail($sformatf("%s: record word 1 has bits outside its fields: 0x%08h", where, seen[63:32]));
+      for (int f = 0; f < 5; f++)
+        if (seen[26+f])
+          flag_counts[f]++;
+      frame_cycle_floor += 2 * expected.score_beats - 1;
+      if (seen[57:48] == 10'h3FF)
+        collisions_saturated = 1;
+      collisions_sum += seen[57:48];
+
+      // survivors
+      for (int q = 0; q < expected.spill_beats(); q++) begin
+        int key;
+        key = stream * 256 + (expected.frame % 2) * 128 + q;
+        if (!spilled.exists(key)) begin
+          fail($sformatf("%s: survivor beat %0d of %0d not written", where, q, expected.spill_beats()));
+        end else if (spilled[key] != expected.spill_beat(q)) begin
+          for (int k = 0; k < 4; k++)
+            if (spilled[key][64*k +: 64] != expected.spill_beat(q)[64*k +: 64]) begin
+              fail($sformatf("%s: survivor %0d is %s, expected %s", where, 4 * q + k,
+                             token_text(spilled[key][64*k +: 64]), token_text(expected.spill_beat(q)[64*k +: 64])));
+              break;
+            end
+        end
+      end
+      if (spilled_count[stream] != expected.spill_beats())
+        fail($sformatf("%s: %0d survivor beats written, expected %0d", where, spilled_count[stream],
+                       expected.spill_beats()));
+      if (reload_count[stream] != expected.reload_beats)
+        fail($sformatf("%s: %0d survivor beats reloaded, expected %0d", where, reload_count[stream],
+                       expected.reload_beats));
+      for (int key = stream * 256; key < stream * 256 + 256; key++)
+        if (spilled.exists(key))
+          spilled.delete(key);
+      for (int key = stream * 128; key < stream * 128 + 128; key++)
+        if (reload_seen.exists(key))
+          reload_seen.delete(key);
+      spilled_count[stream] = 0;
+      reload_count[stream] = 0;
+    endfunction
+
+    function void process_log();
+      while (axi.log.size() > 0) begin
+        Burst burst;
+        burst = axi.log.pop_front();
+        if (trace)
+          $display("%0t %s id %0d addr 0x%0h len %0d stream %0d%s", $realtime,
+                   burst.write ? (burst.id[0] ? "record" : "spill") : (burst.id[0] ? "reload" : "miss"),
+                   burst.id, burst.address, burst.length, burst.stream(),
+                   burst.write && burst.id[0] ? $sformatf(" frame %0d", burst.beats[0][15:0]) : "");
+        if (!burst.write && !burst.id[0])
+          misses_seen++;
+        else if (!burst.write)
+          check_reload(burst);
+        else if (!burst.id[0])
+          record_spill(burst);
+        else
+          check_record(burst);
+      end
+    endfunction
+
+    // once a cycle, from the testbench top
+    function void tick(logic valid, logic ready, logic [9:0] stream);
+      core_cycle++;
+      if (sys.core_rst_n)
+        process_log();
+
+      // a block starting while its stream's previous stream-frame is unfinished
+      while (scores.started.size() > 0) begin
+        ScoreBlock block;
+        block = scores.started.pop_front();
+        if (trace)
+          $display("%0t block of stream %0d starts", $realtime, block.stream);
+        started_count[block.stream]++;
+        scores.outstanding[block.lane()]++;
+        if (started_count[block.stream] - recorded_count[block.stream] >= 2)
+          overlaps++;
+      end
+
+      // the longest wait of a beat for one lane
+      if (valid && ready !== 1'b1 && int'(stream[9:7]) == hold_lane) begin
+        hold_cycles++;
+        if (hold_cycles > longest_hold)
+          longest_hold = hold_cycles;
+      end else begin
+        hold_cycles = 0;
+      end
+    endfunction
+
+    task watchdog();
+      forever begin
+        #1000;
+        if (limit_ns > 0 && $realtime > limit_ns) begin
+          fail($sformatf("watchdog: run exceeded %0.0f ns", limit_ns));
+          finish();
+        end
+        if (pending_total > 0 && $realtime - last_progress > 200000.0) begin
+          for (int s = 0; s < 1024; s++)
+            if (pending[s].frames.size() > 0)
+              fail($sformatf("watchdog: stream %0d frame %0d has no record after 200 us", s,
+                             pending[s].frames[0].frame));
+          finish();
+        end
+      end
+    endtask
+
+    // -------------------------------------------------------------------
+    // resets
+
+    task core_reset(int cycles);
+      @(negedge sys.core_clk);
+      #0.1;
+      process_log();
+      sys.core_rst_n = 0;
+      model.core_reset();
+      drop_pending();
+      foreach (started_count[s]) begin
+        started_count[s] = 0;
+        recorded_count[s] = 0;
+      end
+      foreach (scores.outstanding[l])
+        scores.outstanding[l] = 0;
+      misses_seen = 0;
+      collisions_sum = 0;
+      collisions_saturated = 0;
+      frame_cycle_floor = 0;
+      #(sys.core_period * cycles);
+      sys.core_rst_n = 1;
+      reset_release_cycle = core_cycle;
+    endtask
+
+    task reg_reset(int cycles);
+      @(negedge sys.reg_clk);
+      #0.1;
+      sys.reg_rst_n = 0;
+      #(5.0 * cycles);
+      sys.reg_rst_n = 1;
+    endtask
+
+    task tap_reset();
+      #0.3;
+      sys.trst_n = 0;
+      #20;
+      sys.trst_n = 1;
+    endtask
+
+    // all three at their minimum lengths, asserted together
+    task reset_all();
+      fork
+        core_reset(16);
+        reg_reset(8);
+        tap_reset();
+      join
+      last_progress = $realtime;
+    endtask
+
+    task wait_core(int cycles);
+      repeat (cycles)
+        @(negedge sys.core_clk);
+    endtask
+
+    // -------------------------------------------------------------------
+    // register access
+
+    task reg_write(logic [9:0] word, logic [31:0] value);
+      logic [31:0] ignored;
+      bit ok;
+      regs.access(1, word, value, ignored, ok);
+      if (!ok)
+        fail($sformatf("write of word 0x%0h did not complete", word));
+      model.write_register(word, value);
+    endtask
+
+    task reg_read(logic [9:0] word, output logic [31:0] value);
+      bit ok;
+      regs.access(0, word, 0, value, ok);
+      if (!ok)
+        fail($sformatf("read of word 0x%0h did not complete", word));
+    endtask
+
+    task reg_expect(logic [9:0] word, string what);
+      logic [31:0] value;
+      logic [31:0] expected;
+      logic [31:0] mask;
+      reg_read(word, value);
+      expected = model.read_register(word, bist_mode, mask);
+      if (((value ^ expected) & mask) != 0 || $isunknown(value))
+        fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, {word, 2'b00}, value, expected));
+    endtask
+
+    // -------------------------------------------------------------------
+    // set-up and traffic
+
+    typedef struct {
+      logic [10:0] graph_base;
+      logic [16:0] surv_base;
+      logic [18:0] trace_base;
+      logic [23:0] start_state;
+      logic [15:0] beam_init;
+      logic [15:0] beam_min;
+      logic [15:0] beam_max;
+      logic [9:0] target;
+      logic [3:0] shift;
+    } settings_t;
+
+    settings_t settings;
+
+    function settings_t random_settings();
+      settings_t result;
+      result.graph_base = 11'(rng.next());
+      do
+        result.surv_base = 17'(rng.next());
+      while (result.surv_base[16:6] == result.graph_base);
+      do
+        result.trace_base = 19'(rng.next());
+      while (result.trace_base[18:8] == result.graph_base || result.trace_base[18:2] == result.surv_base);
+      result.start_state = 0;
+      result.beam_init = 16'(rng.range(200, 600));
+      result.beam_min = 16'(rng.range(40, 120));
+      result.beam_max = 16'(rng.range(600, 1500));
+      result.target = 10'(rng.range(16, 64));
+      result.shift = 4'(rng.range(2, 5));
+      return result;
+    endfunction
+
+    // graph into memory and the model; any older graph is dropped from the model
+    function void load_graph(Graph graph);
+      model.graph.delete();
+      foreach (graph.lines[line]) begin
+        beat_addr_t address;
+        address = {settings.graph_base, 24'(line)};
+        model.graph[address] = graph.lines[line];
+        axi.memory[address] = graph.lines[line];
+      end
+    endfunction
+
+    task setup_registers(Graph graph);
+      reg_write(REG_GRAPH_BASE, {21'b0, settings.graph_base});
+      reg_write(REG_SURV_BASE, {15'b0, settings.surv_base});
+      reg_write(REG_TRACE_BASE, {13'b0, settings.trace_base});
+      reg_write(REG_START_STATE, {8'b0, settings.start_state});
+      reg_write(REG_REGION1, {8'b0, graph.region[0]});
+      reg_write(REG_REGION2, {8'b0, graph.region[1]});
+      reg_write(REG_REGION3, {8'b0, graph.region[2]});
+      reg_write(REG_REGION4, {8'b0, graph.region[3]});
+      reg_write(REG_BEAM_INIT, {16'b0, settings.beam_init});
+      reg_write(REG_BEAM_LIMITS, {settings.beam_max, settings.beam_min});
+      reg_write(REG_TARGET, {12'b0, settings.shift, 6'b0, settings.target});
+      reg_write(REG_CONTROL, 32'h1);
+    endtask
+
+    task send(ScoreBlock block);
+      FrameResult expected;
+      expected = model.decode(block);
+      if (expected == null) begin
+        fail($sformatf("bench: %s", model.problem));
+        return;
+      end
+      tokens_total += expected.tokens;
+      passed_total += expected.passed;
+      pending[block.stream].frames.push_back(expected);
+      pending_total++;
+      scores.waiting.push_back(block);
+    endtask
+
+    // frames per stream, streams mixed at random but each in order
+    task random_traffic(int streams[$], int frames, int score_max);
+      int left[$];
+      int total;
+      foreach (streams[i])
+        left.push_back(frames);
+      total = frames * streams.size();
+      while (total > 0) begin
+        int pick;
+        pick = rng.below(streams.size());
+        while (left[pick] == 0)
+          pick = (pick + 1) % streams.size();
+        send(normal_block(streams[pick], rng, score_max));
+        left[pick]--;
+        total--;
+      end
+    endtask
+
+    function int pick_stream(int lane);
+      return lane * 128 + int'(rng.below(128));
+    endfunction
+
+    // distinct streams spread over the lanes
+    task choose_streams(int count, ref int streams[$]);
+      streams.delete();
+      while (streams.size() < count) begin
+        int stream;
+        bit used;
+        stream = pick_stream(streams.size() % 8);
+        used = 0;
+        foreach (streams[i])
+          if (streams[i] == stream)
+            used = 1;
+        if (!used)
+          streams.push_back(stream);
+      end
+    endtask
+
+    // Wait until every queued block has its record and the lanes are idle
+    task wait_idle(realtime timeout_ns);
+      realtime start;
+      logic [31:0] status;
+      start = $realtime;
+      while (pending_total > 0 || !scores.idle() || !axi.idle()) begin
+        @(negedge sys.core_clk);
+        if ($realtime - start > timeout_ns) begin
+          for (int s = 0; s < 1024; s++)
+            if (pending[s].frames.size() > 0)
+              fail($sformatf("stream %0d frame %0d: no record after %0.0f ns", s, pending[s].frames[0].frame,
+                             timeout_ns));
+          finish();
+        end
+      end
+      for (int i = 0; i < 50; i++) begin
+        reg_read(REG_STATUS, status);
+        if (status[8:0] == 0)
+          break;
+        if (i == 49)
+          fail($sformatf("STATUS 0x%08h stays busy after the last record", status));
+      end
+    endtask
+
+    // counters and ERROR against the model, with the cluster idle
+    task check_counters(string what);
+      logic [31:0] hit_arcs;
+      logic [31:0] hit_cycles;
+      logic [31:0] arcs;
+      logic [31:0] misses;
+      logic [31:0] collisions;
+      logic [31:0] frame_cycles;
+      reg_expect(REG_CNT_FRAMES, what);
+      reg_expect(REG_CNT_ARCS, what);
+      reg_expect(REG_CNT_EMPTY, what);
+      reg_expect(REG_ERROR, what);
+      reg_expect(REG_STATUS, what);
+      reg_read(REG_CNT_ARCS, arcs);
+      reg_read(REG_CNT_HIT_ARCS, hit_arcs);
+      reg_read(REG_CNT_HIT_CYCLES, hit_cycles);
+      reg_read(REG_CNT_MISSES, misses);
+      reg_read(REG_CNT_EVICTIONS, collisions);
+      reg_read(REG_CNT_FRAME_CYCLES, frame_cycles);
+      if (longint'(frame_cycles) < frame_cycle_floor || frame_cycles < hit_cycles)
+        fail($sformatf("%s: CNT_FRAME_CYCLES %0d, below the score load (%0d) or CNT_HIT_CYCLES (%0d)", what,
+                       frame_cycles, frame_cycle_floor, hit_cycles));
+      if (hit_arcs > arcs)
+        fail($sformatf("%s: CNT_HIT_ARCS %0d above CNT_ARCS %0d", what, hit_arcs, arcs));
+      if (longint'(hit_arcs) > longint'(ARC_LANES) * longint'(hit_cycles))
+        fail($sformatf("%s: %0d hit arcs in %0d cycles", what, hit_arcs, hit_cycles));
+      if (misses != misses_seen[31:0])
+        fail($sformatf("%s: CNT_MISSES %0d, %0d miss reads seen", what, misses, misses_seen));
+      if (collisions_saturated ? collisions < collisions_sum[31:0] : collisions != collisions_sum[31:0])
+        fail($sformatf("%s: CNT_COLLISIONS %0d, records sum to %0d", what, collisions, collisions_sum));
+    endtask
+
+    task clear_counters();
+      reg_write(REG_CONTROL, {29'b0, 1'b1, 1'b0, model.enable});
+      misses_seen = 0;
+      collisions_sum = 0;
+      collisions_saturated = 0;
+      frame_cycle_floor = 0;
+    endtask
+
+    task flush();
+      reg_write(REG_CONTROL, {30'b0, 1'b1, model.enable});
+    endtask
+
+    // -------------------------------------------------------------------
+    // TAP helpers
+
+    task tap_instruction(logic [3:0] code);
+      logic [63:0] captured;
+      tap.shift(1, {60'b0, code}, 4, captured);
+      if (captured[3:0] !== 4'b0101)
+        fail($sformatf("instruction register captured %b", captured[3:0]));
+    endtask
+
+    task tap_data(logic [63:0] value, int count, output logic [63:0] result);
+      tap.shift(0, value, count, result);
+    endtask
+
+    task tap_idcode(string what);
+      logic [63:0] result;
+      tap_data(0, 32, result);
+      if (result[31:0] !== IDCODE_VALUE)
+        fail($sformatf("%s: IDCODE reads 0x%08h", what, result[31:0]));
+    endtask
+
+    task set_test_control(logic [1:0] value);
+      logic [63:0] result;
+      tap_instruction(IR_SCAN_SETUP);
+      tap_data({62'b0, value}, 2, result);
+      bist_mode = value[0];
+    endtask
+
+    // -------------------------------------------------------------------
+    // common graphs
+
+    // 256 one-line states reached from a long start state with one arc to
+    // each of them, so that two frames warm a lane's whole cache
+    function Graph warm_graph(bit full_lines, int weight_max);
+      Graph graph;
+      logic [63:0] arcs[$];
+      graph = new();
+      graph.layout(0, 256, 0, 0, 0, 0, 5, rng);
+      graph.fill(rng, full_lines, weight_max, 2047, 0, 0);
+      for (int s = 0; s < 256; s++)
+        arcs.push_back(make_arc(24'(s), 0, 11'(rng.below(2048)), 0, s == 255));
+      graph.states.push_back(256);
+      graph.lines_of[256] = 64;
+      graph.place(256, arcs, 64, rng);
+      return graph;
+    endfunction
+
+    function Graph random_graph(int bad_percent);
+      Graph graph;
+      graph = new();
+      graph.layout(rng.range(0, 4000), rng.range(30, 60), rng.range(10, 25), rng.range(6, 14),
+                   rng.range(4, 10), rng.range(2, 5), 12, rng);
+      graph.fill(rng, 0, 300, 2047, bad_percent, 0);
+      return graph;
+    endfunction
+
+    // -------------------------------------------------------------------
+    // helpers for the tests
+
+    task wait_records(int count);
+      int target;
+      realtime start;
+      target = records_seen + count;
+      start = $realtime;
+      while (records_seen < target) begin
+        @(negedge sys.core_clk);
+        if ($realtime - start > 100000.0) begin
+          fail($sformatf("only %0d of %0d records arrived", records_seen + count - target, count));
+          finish();
+        end
+      end
+    endtask
+
+    task setup_model(Graph graph);
+      model.write_register(REG_GRAPH_BASE, {21'b0, settings.graph_base});
+      model.write_register(REG_SURV_BASE, {15'b0, settings.surv_base});
+      model.write_register(REG_TRACE_BASE, {13'b0, settings.trace_base});
+      model.write_register(REG_START_STATE, {8'b0, settings.start_state});
+      model.write_register(REG_REGION1, {8'b0, graph.region[0]});
+      model.write_register(REG_REGION2, {8'b0, graph.region[1]});
+      model.write_register(REG_REGION3, {8'b0, graph.region[2]});
+      model.write_register(REG_REGION4, {8'b0, graph.region[3]});
+      model.write_register(REG_BEAM_INIT, {16'b0, settings.beam_init});
+      model.write_register(REG_BEAM_LIMITS, {settings.beam_max, settings.beam_min});
+      model.write_register(REG_TARGET, {12'b0, settings.shift, 6'b0, settings.target});
+      model.write_register(REG_CONTROL, 32'h1);
+    endtask
+
+    task reg_write_dut(logic [9:0] word, logic [31:0] value);
+      logic [31:0] ignored;
+      bit ok;
+      regs.access(1, word, value, ignored, ok);
+      if (!ok)
+        fail($sformatf("write of word 0x%0h did not complete", word));
+    endtask
+
+    // the same writes, enable last, without touching the model
+    task setup_dut(Graph graph);
+      reg_write_dut(REG_GRAPH_BASE, {21'b0, settings.graph_base});
+      reg_write_dut(REG_SURV_BASE, {15'b0, settings.surv_base});
+      reg_write_dut(REG_TRACE_BASE, {13'b0, settings.trace_base});
+      reg_write_dut(REG_START_STATE, {8'b0, settings.start_state});
+      reg_write_dut(REG_REGION1, {8'b0, graph.region[0]});
+      reg_write_dut(REG_REGION2, {8'b0, graph.region[1]});
+      reg_write_dut(REG_REGION3, {8'b0, graph.region[2]});
+      reg_write_dut(REG_REGION4, {8'b0, graph.region[3]});
+      reg_write_dut(REG_BEAM_INIT, {16'b0, settings.beam_init});
+      reg_write_dut(REG_BEAM_LIMITS, {settings.beam_max, settings.beam_min});
+      reg_write_dut(REG_TARGET, {12'b0, settings.shift, 6'b0, settings.target});
+      reg_write_dut(REG_CONTROL, 32'h1);
+    endtask
+
+    // Core reset, then traffic that starts in the first cycle after it: the
+    // first beat waits at the port and the first register write is raised
+    // at once. The model is programmed during the reset, because the cluster
+    // takes no beat before the last write sets CONTROL.enable.
+    task core_reset_and_restart(Graph graph, int streams[$], int frames, int cycles);
+      ScoreBlock blocks[$];
+      fork
+        core_reset(cycles);
+      join_none
+      wait (sys.core_rst_n == 1'b0);
+      setup_model(graph);
+      for (int f = 0; f < frames; f++)
+        foreach (streams[i]) begin
+          ScoreBlock block;
+          FrameResult expected;
+          block = normal_block(streams[i], rng, 600);
+          expected = model.decode(block);
+          if (expected == null) begin
+            fail($sformatf("bench: %s", model.problem));
+            continue;
+          end
+          pending[block.stream].frames.push_back(expected);
+          pending_total++;
+          blocks.push_back(block);
+        end
+      wait (sys.core_rst_n == 1'b1);
+      foreach (blocks[i])
+        scores.waiting.push_back(blocks[i]);
+      foreach (started_count[s]) begin
+        started_count[s] = 0;
+        recorded_count[s] = 0;
+      end
+      wait (sys.reg_rst_n == 1'b1);
+      setup_dut(graph);
+    endtask
+
+    task check_error_clear(string what);
+      reg_write(REG_ERROR, 32'h0);
+      reg_expect(REG_ERROR, {what, ": ERROR after writing 0"});
+      reg_write(REG_ERROR, 32'h5);
+      reg_expect(REG_ERROR, {what, ": ERROR after writing 1 to bits 0 and 2"});
+      reg_write(REG_ERROR, 32'hFFFF_FFFF);
+      reg_expect(REG_ERROR, {what, ": ERROR after writing ones"});
+    endtask
+
+    function void slot_states(int slot, int count, ref logic [23:0] found[$]);
+      found.delete();
+      for (int state = 4096; found.size() < count; state++)
+        if (slot_of(24'(state)) == slot)
+          found.push_back(24'(state));
+    endfunction
+
+    function void set_axi(int ar, int aw, int w, int read_min, int read_max, int write_min, int write_max,
+                          int interleave);
+      axi.ar_ready_percent = ar;
+      axi.aw_ready_percent = aw;
+      axi.w_ready_percent = w;
+      axi.read_latency_min = read_min;
+      axi.read_latency_max = read_max;
+      axi.write_latency_min = write_min;
+      axi.write_latency_max = write_max;
+      axi.interleave_percent = interleave;
+    endfunction
+
+    // -------------------------------------------------------------------
+    // sustained workload
+
+    task workload_phase(int streams[$], int frames, string figure, bit whole_frame);
+      logic [31:0] hit_arcs;
+      logic [31:0] hit_cycles;
+      logic [31:0] arcs;
+      logic [31:0] frame_cycles;
+      longint tokens_before;
+      longint passed_before;
+      tokens_before = tokens_total;
+      passed_before = passed_total;
+
+      // frame 0 takes the start state's 256 arcs at cost 0, frame 1 reads every line once
+      for (int f = 0; f < frames; f++)
+        foreach (streams[i])
+          if (f == 0)
+            send(constant_block(streams[i], 0));
+          else
+            send(normal_block(streams[i], rng, 255));
+      wait_idle(400000.0);
+      check_counters(figure);
+
+      reg_read(REG_CNT_HIT_ARCS, hit_arcs);
+      reg_read(REG_CNT_HIT_CYCLES, hit_cycles);
+      reg_read(REG_CNT_ARCS, arcs);
+      reg_read(REG_CNT_FRAME_CYCLES, frame_cycles);
+      $display("%s: %0d hit arcs in %0d cycles, %0d arcs in %0d frame cycles, %0.2f of tokens within the beam",
+               figure, hit_arcs, hit_cycles, arcs, frame_cycles,
+               real'(passed_total - passed_before) / real'(tokens_total - tokens_before + 1));
+      if (hit_cycles == 0)
+        fail($sformatf("%s: no stream-frame ran without a miss", figure));
+      else
+        $display("FIGURE %s %0.2f", figure, real'(hit_arcs) / real'(hit_cycles));
+      if (whole_frame && frame_cycles != 0)
+        $display("FIGURE frame_arcs_per_cycle %0.2f", real'(arcs) / real'(frame_cycles));
+    endtask
+
+    task test_workload();
+      Graph graph;
+      int streams[$];
+      int frames;
+      int beam;
+      limit_ns = 2000000;
+      scores.lane_aware = 1;
+      if (!$value$plusargs("frames=%d", frames))
+        frames = 6;
+      if (!$value$plusargs("beam=%d", beam))
+        beam = 300;
+      settings = random_settings();
+      settings.start_state = 256;
+      settings.beam_init = 16'(beam);
+      settings.beam_min = 16'(beam);
+      settings.beam_max = 16'(beam);
+      settings.target = 10'd512;
+      settings.shift = 0;
+      set_axi(100, 100, 100, 4, 12, 2, 8, 30);
+      scores.switch_percent = 100;
+
+      // full four-arc lines
+      graph = warm_graph(1, 255);
+      load_graph(graph);
+      setup_registers(graph);
+      for (int lane = 0; lane < 8; lane++)
+        streams.push_back(pick_stream(lane));
+      workload_phase(streams, frames, "arcs_per_cycle", 1);
+
+      // one to four arcs a state, after a flush and from fresh streams
+      graph = warm_graph(0, 255);
+      load_graph(graph);
+      flush();
+      clear_counters();
+      foreach (streams[i])
+        reg_write(REG_STREAM_RESET, streams[i]);
+      workload_phase(streams, frames, "mixed_arcs_per_cycle", 0);
+      $display("FIGURE cycles %0d", core_cycle);
+    endtask
+
+    // -------------------------------------------------------------------
+    // random traffic with back-pressure, reordering and error responses
+
+    task inject_errors(Graph graph, int streams[$]);
+      int inner[$];
+
+      // every reload of the first stream fails, so its later frames are empty
+      for (int half = 0; half < 2; half++)
+        for (int beat = 0; beat < 128; beat++)
+          model.read_error[model.survivor_address(streams[0], half, beat)] = 1;
+      graph.inner_lines(inner);
+      foreach (inner[i])
+        if (rng.chance(4))
+          model.read_error[model.line_address(24'(inner[i]))] = 1;
+      foreach (streams[i]) begin
+        for (int half = 0; half < 2; half++)
+          for (int beat = 0; beat < 16; beat++) begin
+            if (rng.chance(3))
+              model.read_error[model.survivor_address(streams[i], half, beat)] = 1;
+            if (rng.chance(3))
+              model.write_error[model.survivor_address(streams[i], half, beat)] = 1;
+          end
+        for (int frame = 0; frame < 64; frame++)
+          if (rng.chance(4))
+            model.write_error[model.record_address(streams[i], frame)] = 1;
+      end
+    endtask
+
+    task test_traffic();
+      Graph graph;
+      int streams[$];
+      int with_errors;
+      logic [23:0] unterminated;
+      limit_ns = 2000000;
+      if (!$value$plusargs("errors=%d", with_errors))
+        with_errors = 0;
+      settings = random_settings();
+      graph = new();
+      graph.layout(rng.range(0, 4000), rng.range(30, 60), rng.range(10, 25), rng.range(6, 14),
+                   rng.range(4, 10), rng.range(2, 5), 12, rng);
+      unterminated = graph.reserve_long(64);
+      graph.fill(rng, 0, 300, 2047, with_errors ? 6 : 0, 0);
+      if (with_errors)
+        graph.unterminate(unterminated);
+      settings.start_state = graph.states[rng.below(graph.states.size() - 1)];
+      set_axi(60, 50, 60, 1, 30, 1, 30, 50);
+      scores.idle_percent = 10;
+      scores.switch_percent = 50;
+      scores.max_active = 4;
+      load_graph(graph);
+      setup_registers(graph);
+      choose_streams(10, streams);
+      if (with_errors)
+        inject_errors(graph, streams);
+
+      random_traffic(streams, 3, 600);
+      wait_idle(400000.0);
+      check_counters("traffic");
+
+      reg_write(REG_STREAM_RESET, streams[0]);
+      reg_write(REG_STREAM_RESET, streams[5]);
+      random_traffic(streams, 2, 600);
+      wait_idle(400000.0);
+      check_counters("traffic after STREAM_RESET");
+      check_error_clear("traffic");
+    endtask
+
+    // -------------------------------------------------------------------
+    // score port: interleaving, malformed blocks, block order, head-of-line hold
+
+    task test_scores();
+      Graph graph;
+      int streams[$];
+      int others[$];
+      logic [23:0] long_start;
+      int malformed;
+      int first;
+      int second;
+      longint base;
+      longint start_cycle;
+      real rate;
+      limit_ns = 2000000;
+      hold_lane = -1;
+      settings = random_settings();
+      graph = new();
+      graph.layout(rng.range(0, 4000), 40, 12, 8, 6, 2, 10, rng);
+      long_start = graph.reserve_long(64);
+      graph.fill(rng, 0, 300, 2047, 0, 0);
+      settings.start_state = graph.states[0];
+      load_graph(graph);
+      setup_registers(graph);
+
+      // eight lanes, one beat each in turn
+      for (int lane = 0; lane < 8; lane++)
+        streams.push_back(pick_stream(lane));
+      scores.rotate = 1;
+      base = scores.beats;
+      foreach (streams[i])
+        send(normal_block(streams[i], rng, 600));
+      while (scores.beats == base)
+        @(negedge sys.core_clk);
+      start_cycle = core_cycle;
+      base = scores.beats;
+      while (scores.beats < base + 1000)
+        @(negedge sys.core_clk);
+      rate = 1000.0 / real'(core_cycle - start_cycle);
+      $display("FIGURE score_beats_per_cycle %0.2f", rate);
+      if (rate < 0.9)
+        fail($sformatf("score port carried %0.2f beats a cycle with eight lanes interleaved", rate));
+      wait_idle(200000.0);
+      scores.rotate = 0;
+
+      // malformed blocks on lane 2, each followed by a good one
+      do
+        malformed = pick_stream(2);
+      while (malformed == streams[2] || malformed[6:0] == 7'h7F);
+      send(normal_block(malformed, rng, 600));
+      send(short_block(malformed, 60, rng, 600));
+      send(normal_block(malformed, rng, 600));
+      send(unterminated_block(malformed, rng, 600));
+      send(mixed_stream_block(malformed, 77, rng, 600));
+      send(normal_block(malformed, rng, 600));
+
+      // two streams of lane 5, in both orders
+      first = pick_stream(5);
+      do
+        second = pick_stream(5);
+      while (second == first);
+      send(normal_block(first, rng, 600));
+      send(normal_block(second, rng, 600));
+      send(normal_block(second, rng, 600));
+      send(normal_block(first, rng, 600));
+      send(normal_block(first, rng, 600));
+      send(normal_block(second, rng, 600));
+
+      // the other lanes meanwhile
+      foreach (streams[i])
+        if (i != 2 && i != 5)
+          others.push_back(streams[i]);
+      random_traffic(others, 2, 600);
+      wait_idle(400000.0);
+      check_counters("score blocks");
+      check_error_clear("score blocks");
+
+      // lane 3 decodes a 64-line start state while its next block waits
+      settings.start_state = long_start;
+      reg_write(REG_START_STATE, {8'b0, long_start});
+      do
+        first = pick_stream(3);
+      while (first == streams[3]);
+      do
+        second = pick_stream(3);
+      while (second == first || second == streams[3]);
+      hold_lane = 3;
+      longest_hold = 0;
+      send(normal_block(first, rng, 600));
+      send(normal_block(second, rng, 600));
+      send(normal_block(pick_stream(4), rng, 600));
+      wait_idle(400000.0);
+      check_counters("busy lane");
+      $display("head-of-line hold for lane 3: %0d cycles", longest_hold);
+      if (longest_hold < 64)
+        fail($sformatf("a block for busy lane 3 was held only %0d cycles", longest_hold));
+      hold_lane = -1;
+    endtask
+
+    // -------------------------------------------------------------------
+    // register port
+
+    task test_registers();
+      logic [9:0] listed[$];
+      logic [9:0] writable[$];
+      logic [9:0] read_only[$];
+      logic [9:0] unlisted[$];
+      logic [9:0] counters[$];
+      Graph graph;
+      int streams[$];
+      logic [31:0] value;
+      longint base;
+      bit busy_seen;
+      limit_ns = 2000000;
+      scores.lane_aware = 1;
+      listed = '{REG_ID, REG_CONTROL, REG_STATUS, REG_ERROR, REG_GRAPH_BASE, REG_SURV_BASE, REG_TRACE_BASE,
+                 REG_START_STATE, REG_REGION1, REG_REGION2, REG_REGION3, REG_REGION4, REG_BEAM_INIT,
+                 REG_BEAM_LIMITS, REG_TARGET, REG_STREAM_RESET, REG_CNT_FRAMES, REG_CNT_ARCS,
+                 REG_CNT_HIT_ARCS, REG_CNT_HIT_CYCLES, REG_CNT_FRAME_CYCLES, REG_CNT_MISSES,
+                 REG_CNT_EVICTIONS, REG_CNT_EMPTY};
+      writable = '{REG_GRAPH_BASE, REG_SURV_BASE, REG_TRACE_BASE, REG_START_STATE, REG_REGION1, REG_REGION2,
+                   REG_REGION3, REG_REGION4, REG_BEAM_INIT, REG_BEAM_LIMITS, REG_TARGET};
+      counters = '{REG_CNT_FRAMES, REG_CNT_ARCS, REG_CNT_HIT_ARCS, REG_CNT_HIT_CYCLES, REG_CNT_FRAME_CYCLES,
+                   REG_CNT_MISSES, REG_CNT_EVICTIONS, REG_CNT_EMPTY};
+      read_only = '{REG_ID, REG_STATUS, REG_CNT_FRAMES, REG_CNT_ARCS, REG_CNT_HIT_ARCS, REG_CNT_HIT_CYCLES,
+                    REG_CNT_FRAME_CYCLES, REG_CNT_MISSES, REG_CNT_EVICTIONS, REG_CNT_EMPTY};
+      unlisted = '{10'h010, 10'h01F, 10'h01C, 10'h028, 10'h03F, 10'h0FF, 10'h3FF};
+
+      // reset values; counters that the model does not predict are 0 too
+      foreach (listed[i])
+        reg_expect(listed[i], "reset value");
+      foreach (counters[i]) begin
+        reg_read(counters[i], value);
+        if (value !== 0)
+          fail($sformatf("counter 0x%03h resets to 0x%08h", {counters[i], 2'b00}, value));
+      end
+
+      // unlisted words read 0 and ignore writes, read-only words ignore writes
+      foreach (unlisted[i]) begin
+        reg_write(unlisted[i], 32'hFFFF_FFFF);
+        reg_expect(unlisted[i], "unlisted word");
+      end
+      foreach (read_only[i]) begin
+        reg_write(read_only[i], 32'hFFFF_FFFF);
+        reg_expect(read_only[i], "read-only word after a write");
+      end
+
+      // fields of the read/write registers
+      foreach (writable[i]) begin
+        reg_write(writable[i], 32'hFFFF_FFFF);
+        reg_expect(writable[i], "after writing ones");
+        reg_write(writable[i], 32'(rng.next()));
+        reg_expect(writable[i], "after a random write");
+        reg_write(writable[i], 32'h0);
+        reg_expect(writable[i], "after writing 0");
+      end
+      reg_write(REG_CONTROL, 32'h7);
+      reg_expect(REG_CONTROL, "CONTROL after writing 7");
+      reg_write(REG_CONTROL, 32'h0);
+      foreach (listed[i])
+        reg_expect(listed[i], "after the writes");
+
+      // traffic with bad last flags and a short block
+      settings = random_settings();
+      graph = random_graph(10);
+      settings.start_state = graph.states[0];
+      load_graph(graph);
+      setup_registers(graph);
+      choose_streams(6, streams);
+      random_traffic(streams, 3, 600);
+      send(short_block(streams[1], 90, rng, 600));
+      send(normal_block(streams[1], rng, 600));
+
+      // STATUS while lanes decode: any busy is the OR of the lanes
+      busy_seen = 0;
+      while (pending_total > 0) begin
+        reg_read(REG_STATUS, value);
+        if (value[8] != |value[7:0] || value[31:10] != 0 || value[9] != 0)
+          fail($sformatf("STATUS reads 0x%08h", value));
+        if (value[8])
+          busy_seen = 1;
+      end
+      if (!busy_seen)
+        fail("STATUS never showed a busy lane");
+      wait_idle(400000.0);
+      check_counters("registers");
+      check_error_clear("registers");
+
+      // clearing the counters
+      clear_counters();
+      foreach (counters[i]) begin
+        reg_read(counters[i], value);
+        if (value !== 0)
+          fail($sformatf("counter 0x%03h reads 0x%08h after CONTROL.clear", {counters[i], 2'b00}, value));
+      end
+
+      // STREAM_RESET starts a stream afresh
+      reg_write(REG_STREAM_RESET, streams[2]);
+      send(normal_block(streams[2], rng, 600));
+      send(normal_block(streams[3], rng, 600));
+      wait_idle(400000.0);
+      check_counters("STREAM_RESET");
+
+      // no dispatch while CONTROL.enable is 0
+      reg_write(REG_CONTROL, 32'h0);
+      base = scores.beats;
+      send(normal_block(streams[0], rng, 600));
+      wait_core(2000);
+      if (scores.beats != base)
+        fail($sformatf("%0d beats of a block were taken while CONTROL.enable was 0", scores.beats - base));
+      reg_write(REG_CONTROL, 32'h1);
+      wait_idle(400000.0);
+
+      // a block already started is finished after enable is cleared
+      base = scores.beats;
+      send(normal_block(streams[0], rng, 600));
+      while (scores.beats < base + 16)
+        @(negedge sys.core_clk);
+      reg_write(REG_CONTROL, 32'h0);
+      while (scores.beats < base + 128)
+        @(negedge sys.core_clk);
+      send(normal_block(streams[1], rng, 600));
+      wait_core(3000);
+      if (pending[streams[0]].frames.size() != 0)
+        fail("the block that had started before enable was cleared did not finish");
+      if (scores.beats != base + 128)
+        fail($sformatf("%0d beats of a new block were taken after enable was cleared", scores.beats - base - 128));
+      reg_write(REG_CONTROL, 32'h1);
+      wait_idle(400000.0);
+      check_counters("CONTROL.enable");
+
+      // sys.reg_rst_n keeps every register
+      reg_reset(8);
+      foreach (listed[i])
+        reg_expect(listed[i], "after sys.reg_rst_n");
+
+      // a new graph with the same states, then a flush
+      graph.fill(rng, 0, 300, 2047, 0, 0);
+      load_graph(graph);
+      flush();
+      random_traffic(streams, 2, 600);
+      wait_idle(400000.0);
+      check_counters("after a graph change and a flush");
+    endtask
+
+    // -------------------------------------------------------------------
+    // test access port and memory test
+
+    task test_tap();
+      logic [63:0] result;
+      logic [3:0] unlisted_codes[$];
+      Graph graph;
+      int streams[$];
+      realtime start;
+      realtime poll;
+      real cycles;
+      logic [31:0] status;
+      limit_ns = 2000000;
+      scores.lane_aware = 1;
+      unlisted_codes = '{4'b0000, 4'b0100, 4'b0111, 4'b1000, 4'b1010, 4'b1110};
+
+      // IDCODE is selected after reset, and the IR captures 0101
+      tap_idcode("after reset");
+      tap_instruction(IR_BYPASS);
+      tap_data(64'hA5, 9, result);
+      if (result[8:0] !== {8'hA5, 1'b0})
+        fail($sformatf("BYPASS shifts out %b", result[8:0]));
+      foreach (unlisted_codes[i]) begin
+        tap_instruction(unlisted_codes[i]);
+        tap_data(64'hB, 5, result);
+        if (result[4:0] !== 5'b10110)
+          fail($sformatf("code %b shifts out %b, not one bypass bit", unlisted_codes[i], result[4:0]));
+      end
+      tap_instruction(IR_IDCODE);
+      tap_idcode("IDCODE instruction");
+
+      // SCAN_SETUP captures its own value
+      tap_instruction(IR_SCAN_SETUP);
+      tap_data(64'h2, 2, result);
+      if (result[1:0] !== 2'b00)
+        fail($sformatf("test-control register captured %b after reset", result[1:0]));
+      tap_data(64'h0, 2, result);
+      if (result[1:0] !== 2'b10)
+        fail($sformatf("test-control register captured %b after loading 10", result[1:0]));
+
+      // Test-Logic-Reset and sys.trst_n clear it
+      set_test_control(2'b01);
+      reg_expect(REG_STATUS, "BIST mode set");
+      tap.reset_by_tms();
+      bist_mode = 0;
+      reg_expect(REG_STATUS, "after Test-Logic-Reset");
+      set_test_control(2'b11);
+      tap_reset();
+      bist_mode = 0;
+      reg_expect(REG_STATUS, "after sys.trst_n");
+      tap.idle(1);
+      tap_idcode("after sys.trst_n");
+
+      // traffic, so that the caches hold lines
+      settings = random_settings();
+      graph = random_graph(0);
+      settings.start_state = graph.states[0];
+      load_graph(graph);
+      setup_registers(graph);
+      choose_streams(8, streams);
+      random_traffic(streams, 2, 600);
+      wait_idle(400000.0);
+      check_counters("before BIST");
+
+      // a start outside BIST mode does nothing
+      tap_instruction(IR_BIST);
+      tap_data(64'h1, 17, result);
+      tap_data(64'h0, 17, result);
+      if (result[0] !== 1'b0)
+        fail("BIST started outside BIST mode");
+
+      // BIST mode holds the score port
+      set_test_control(2'b01);
+      reg_read(REG_STATUS, status);
+      if (status[9] !== 1'b1) begin
+        fail($sformatf("STATUS reads 0x%08h in BIST mode; the memory test is not run", status));
+      end else begin
+        bist_probe();
+
+        // all lanes' memory test, polled until every lane is done
+        tap_instruction(IR_BIST);
+        tap_data(64'h1, 17, result);
+        start = $realtime - 40.0;
+        poll = $realtime;
+        tap_data(64'h0, 17, result);
+        if (result[0] !== 1'b1 || result[8:1] !== 8'h00) begin
+          fail($sformatf("BIST register reads 0x%05h just after the start", result[16:0]));
+        end else begin
+          while ((result[0] !== 1'b0 || result[8:1] !== 8'hFF) && (poll - start) / sys.core_period < 50000.0) begin
+            poll = $realtime;
+            tap_data(64'h0, 17, result);
+          end
+          cycles = (poll + 80.0 - start) / sys.core_period;
+          $display("FIGURE bist_cycles %0.0f", cycles);
+          if (result[0] !== 1'b0 || result[8:1] !== 8'hFF)
+            fail($sformatf("BIST register reads 0x%05h after 50,000 core cycles", result[16:0]));
+          else if (result[16:9] !== 8'h00)
+            fail($sformatf("BIST fail flags %b", result[16:9]));
+          else if (cycles >= 50000.0)
+            fail($sformatf("BIST took %0.0f core cycles", cycles));
+        end
+      end
+
+      // leave BIST mode and reset the core; no flush, and a changed graph
+      set_test_control(2'b00);
+      reg_expect(REG_STATUS, "after BIST mode");
+      graph.fill(rng, 0, 300, 2047, 0, 0);
+      load_graph(graph);
+      core_reset(16);
+      wait_core(4);
+      setup_registers(graph);
+      random_traffic(streams, 2, 600);
+      wait_idle(400000.0);
+      check_counters("after BIST and a core reset");
+      tap_instruction(IR_IDCODE);
+      tap_idcode("at the end");
+    endtask
+
+    // a block offered in BIST mode must not be taken; it is then withdrawn
+    task bist_probe();
+      longint base;
+      base = scores.beats;
+      scores.waiting.push_back(normal_block(pick_stream(1), rng, 600));
+      wait_core(400);
+      if (scores.beats != base)
+        fail("a score beat was taken in BIST mode");
+      scores.clear();
+    endtask
+
+    // -------------------------------------------------------------------
+    // resets
+
+    task test_resets();
+      Graph graph;
+      int streams[$];
+      logic [31:0] value;
+      logic [63:0] result;
+      logic ignored;
+      bit ok;
+      limit_ns = 3000000;
+      scores.lane_aware = 1;
+      settings = random_settings();
+      graph = random_graph(0);
+      settings.start_state = graph.states[0];
+      set_axi(80, 80, 80, 2, 20, 2, 20, 30);
+      load_graph(graph);
+      setup_registers(graph);
+      choose_streams(10, streams);
+
+      // sys.core_rst_n alone in mid-traffic, meeting a register read
+      random_traffic(streams, 3, 600);
+      wait_records(5);
+      fork
+        begin
+          reg_read(REG_ID, value);
+          if (value !== ID_VALUE)
+            fail($sformatf("ID read across a core reset returned 0x%08h", value));
+        end
+        begin
+          wait_core(2);
+          core_reset_and_restart(graph, streams, 2, 16);
+        end
+      join
+      wait_idle(400000.0);
+      check_counters("after sys.core_rst_n");
+
+      // sys.reg_rst_n alone in mid-traffic, cutting a read; a read at once after it
+      random_traffic(streams, 2, 600);
+      wait_records(4);
+      fork
+        regs.access(0, REG_CNT_FRAMES, 0, value, ok);
+        begin
+          @(negedge sys.reg_clk);
+          @(negedge sys.reg_clk);
+          reg_reset(8);
+          reg_read(REG_ID, value);
+          if (value !== ID_VALUE)
+            fail($sformatf("first read after sys.reg_rst_n returned 0x%08h", value));
+        end
+      join
+      wait_idle(400000.0);
+      check_counters("after sys.reg_rst_n");
+      reg_expect(REG_BEAM_LIMITS, "after sys.reg_rst_n");
+      reg_expect(REG_START_STATE, "after sys.reg_rst_n");
+
+      // sys.trst_n alone, in Shift-DR, in mid-traffic
+      random_traffic(streams, 2, 600);
+      wait_records(4);
+      tap.cycle(1, 0, ignored);
+      tap.cycle(0, 0, ignored);
+      tap.cycle(0, 0, ignored);
+      repeat (5)
+        tap.cycle(0, 1, ignored);
+      tap_reset();
+      tap.idle(1);
+      tap_idcode("first shift after sys.trst_n");
+      wait_idle(400000.0);
+      check_counters("after sys.trst_n");
+
+      // all three together at their minimum lengths, in mid-traffic
+      random_traffic(streams, 3, 600);
+      wait_records(6);
+      fork
+        core_reset_and_restart(graph, streams, 2, 16);
+        reg_reset(8);
+        tap_reset();
+      join
+      tap.idle(1);
+      tap_idcode("after all resets");
+      wait_idle(400000.0);
+      check_counters("after all resets together");
+
+      // sys.trst_n with TCK stopped clears BIST mode, then functional traffic
+      set_test_control(2'b01);
+      reg_expect(REG_STATUS, "BIST mode before sys.trst_n");
+      @(negedge sys.tck_free);
+      sys.tck_enable = 0;
+      #100;
+      tap_reset();
+      #100;
+      bist_mode = 0;
+      reg_expect(REG_STATUS, "after sys.trst_n with TCK stopped");
+      random_traffic(streams, 2, 600);
+      wait_idle(400000.0);
+      check_counters("after sys.trst_n with TCK stopped");
+      @(negedge sys.tck_free);
+      sys.tck_enable = 1;
+      tap.idle(1);
+      tap_idcode("after TCK restarts");
+    endtask
+
+    // -------------------------------------------------------------------
+    // resets in each cycle of a register transfer, and in mid-burst
+
+    task test_reset_transfers();
+      Graph graph;
+      int streams[$];
+      logic [31:0] value;
+      longint start;
+      int core_span;
+      int reg_span;
+      bit ok;
+      bit found;
+      limit_ns = 3000000;
+      scores.lane_aware = 1;
+
+      // length of a plain read in both clocks
+      start = core_cycle;
+      reg_read(REG_ID, value);
+      core_span = int'(core_cycle - start);
+      start = regs.cycle;
+      reg_read(REG_ID, value);
+      reg_span = int'(regs.cycle - start);
+      $display("a register read takes %0d core cycles, %0d register cycles", core_span, reg_span);
+
+      // core reset starting in each core cycle of a read and of a write
+      for (int k = 0; k <= core_span + 2; k++) begin
+        fork
+          begin
+            reg_read(REG_ID, value);
+            if (value !== ID_VALUE)
+              fail($sformatf("ID read with a core reset after %0d cycles returned 0x%08h", k, value));
+          end
+          begin
+            wait_core(k);
+            core_reset(16);
+          end
+        join
+        fork
+          begin
+            regs.access(1, REG_BEAM_INIT, 32'h1000 + k, value, ok);
+            if (!ok)
+              fail($sformatf("write with a core reset after %0d cycles did not complete", k));
+          end
+          begin
+            wait_core(k);
+            core_reset(16);
+          end
+        join
+        reg_read(REG_BEAM_INIT, value);
+        if (value !== 0 && value !== 32'h1000 + k)
+          fail($sformatf("BEAM_INIT reads 0x%08h after a write met a core reset", value));
+        model.write_register(REG_BEAM_INIT, value);
+        reg_expect(REG_CONTROL, "after a core reset");
+      end
+
+      // register reset starting in each register cycle of a read and of a write
+      reg_write(REG_TARGET, 32'h0003_0040);
+      for (int k = 0; k <= reg_span + 2; k++) begin
+        fork
+          regs.access(0, REG_ID, 0, value, ok);
+          begin
+            repeat (k)
+              @(negedge sys.reg_clk);
+            reg_reset(8);
+            reg_read(REG_ID, value);
+            if (value !== ID_VALUE)
+              fail($sformatf("first read after sys.reg_rst_n at cycle %0d returned 0x%08h", k, value));
+          end
+        join
+        fork
+          regs.access(1, REG_TARGET, 32'h0002_0100 + k, value, ok);
+          begin
+            repeat (k)
+              @(negedge sys.reg_clk);
+            reg_reset(8);
+          end
+        join
+        reg_read(REG_TARGET, value);
+        if (value !== {12'b0, model.bin_shift, 6'b0, model.target_tokens} && value !== 32'h0002_0100 + k)
+          fail($sformatf("TARGET reads 0x%08h after a write met sys.reg_rst_n", value));
+        model.write_register(REG_TARGET, value);
+      end
+
+      // core reset in mid-burst, with the memory model reset with it
+      settings = random_settings();
+      settings.target = 10'd200;
+      graph = random_graph(0);
+      settings.start_state = graph.states[0];
+      set_axi(70, 60, 15, 4, 30, 10, 40, 60);
+      load_graph(graph);
+      core_reset(16);
+      wait_core(4);
+      setup_registers(graph);
+      choose_streams(8, streams);
+      random_traffic(streams, 4, 600);
+      found = 0;
+      for (int i = 0; i < 200000 && !found; i++) begin
+        @(negedge sys.core_clk);
+        if (axi.writes_open.size() > 0 && axi.writes_open[0].length > 1 &&
+            axi.writes_open[0].beats.size() > 0)
+          found = 1;
+      end
+      if (!found)
+        fail("no spill burst was caught in mid-burst");
+      core_reset_and_restart(graph, streams, 2, 16);
+      wait_idle(400000.0);
+      check_counters("after a core reset in a spill burst");
+
+      random_traffic(streams, 4, 600);
+      found = 0;
+      for (int i = 0; i < 200000 && !found; i++) begin
+        @(negedge sys.core_clk);
+        for (int id = 1; id < 16; id += 2)
+          if (axi.reads[id].items.size() > 0 && axi.reads[id].items[0].length > 1 &&
+              axi.reads[id].items[0].done > 0)
+            found = 1;
+      end
+      if (!found)
+        fail("no reload burst was caught in mid-burst");
+      core_reset_and_restart(graph, streams, 2, 16);
+      wait_idle(400000.0);
+      check_counters("after a core reset in a reload burst");
+    endtask
+
+    // -------------------------------------------------------------------
+    // directed cases of the design review
+
+    // Finding 1: inserts to one slot at distances 1, 2 and 3 in each bank, in
+    // both cost orders. Each entry of a pattern is a one-arc state, and the
+    // frame expands them in slot order, one line a cycle.
+    task hazard_same_slot(int streams[$]);
+      Graph graph;
+      logic [63:0] start_arcs[$];
+      logic [63:0] arcs[$];
+      logic [23:0] same[$];
+      logic [23:0] other[$];
+      logic [23:0] extra[$];
+      logic [23:0] target;
+      int state;
+      int pattern_weights[13][4];
+      int pattern_targets[13][4];
+      int pattern_length[13];
+      logic [23:0] winner_state[$];
+      int winner_weight[$];
+      int winner_index[$];
+      FrameResult expected;
+
+      // targets: 0 A, 1 B, 2 C (one slot), 3 D, 4 E (same bank, other rows)
+      pattern_length = '{2, 2, 3, 3, 3, 3, 4, 4, 4, 4, 3, 2, 2};
+      pattern_targets = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}, '{0, 1, 0, 0}, '{0, 1, 0, 0}, '{0, 3, 0, 0},
+                          '{0, 3, 0, 0}, '{0, 1, 2, 0}, '{0, 1, 2, 0}, '{0, 3, 4, 0}, '{0, 3, 4, 0},
+                          '{0, 1, 0, 0}, '{1, 0, 0, 0}, '{0, 0, 0, 0}};
+      pattern_weights = '{'{50, 80, 0, 0}, '{80, 50, 0, 0}, '{50, 60, 80, 0}, '{80, 60, 50, 0},
+                          '{50, 60, 80, 0}, '{80, 60, 50, 0}, '{50, 60, 70, 80}, '{80, 60, 70, 50},
+                          '{50, 60, 70, 80}, '{80, 60, 70, 50}, '{60, 50, 55, 0}, '{50, 50, 0, 0},
+                          '{50, 50, 0, 0}};
+      graph = new();
+      for (int r = 0; r < 4; r++)
+        graph.region[r] = 512;
+      state = 0;
+      for (int bank = 0; bank < ARC_LANES; bank++) begin
+        for (int pattern = 0; pattern < 13; pattern++) begin
+          int best_weight;
+          logic [23:0] best_state;
+          int best_index;
+          best_weight = 1 << 20;
+          slot_states(bank * 128 + pattern, 3, same);
+          slot_states(bank * 128 + 64 + pattern, 1, other);
+          slot_states(bank * 128 + 96 + pattern, 1, extra);
+          other.push_back(extra[0]);
+          for (int e = 0; e < pattern_length[pattern]; e++) begin
+            case (pattern_targets[pattern][e])
+              0: target = same[0];
+              1: target = same[1];
+              2: target = same[2];
+              3: target = other[0];
+              default: target = other[1];
+            endcase
+            arcs.delete();
+            arcs.push_back(make_arc(target, 16'(pattern_weights[pattern][e]), 0, 0, 1));
+            graph.add_state(24'(state), arcs, rng);
+            start_arcs.push_back(make_arc(24'(state), 0, 0, 0, 0));
+            if (pattern_targets[pattern][e] <= 2 &&
+                (pattern_weights[pattern][e] < best_weight ||
+                 (pattern_weights[pattern][e] == best_weight && target < best_state))) begin
+              best_weight = pattern_weights[pattern][e];
+              best_state = target;
+              best_index = state;
+            end
+            state++;
+          end
+          winner_state.push_back(best_state);
+          winner_weight.push_back(best_weight);
+          winner_index.push_back(best_index);
+        end
+
+        // four inserts to one slot within a single line
+        slot_states(bank * 128 + 40, 3, same);
+        arcs.delete();
+        arcs.push_back(make_arc(same[0], 70, 0, 0, 0));
+        arcs.push_back(make_arc(same[0], 40, 0, 0, 0));
+        arcs.push_back(make_arc(same[1], 45, 0, 0, 0));
+        arcs.push_back(make_arc(same[0], 30, 0, 0, 1));
+        graph.add_state(24'(state), arcs, rng);
+        start_arcs.push_back(make_arc(24'(state), 0, 0, 0, 0));
+        state++;
+      end
+      start_arcs[start_arcs.size()-1][63] = 1;
+      graph.add_state(24'd1024, start_arcs, rng);
+
+      settings.start_state = 1024;
+      settings.beam_init = 16'hFFFF;
+      settings.beam_min = 16'hFFFF;
+      settings.beam_max = 16'hFFFF;
+      load_graph(graph);
+      setup_registers(graph);
+      flush();
+      foreach (streams[i]) begin
+        reg_write(REG_STREAM_RESET, streams[i]);
+        send(constant_block(streams[i], 0));
+        send(constant_block(streams[i], 0));
+      end
+
+      // the model must keep the minimum that each pattern was built for
+      expected = pending[streams[0]].frames[1];
+      foreach (winner_state[p]) begin
+        bit found;
+        found = 0;
+        foreach (expected.survivors[i])
+          if (expected.survivors[i][23:0] == winner_state[p]) begin
+            found = 1;
+            if (int'(expected.survivors[i][63:48]) != winner_index[p] ||
+                int'(expected.survivors[i][47:24]) != winner_weight[p] - 30)
+              fail($sformatf("bench: pattern %0d keeps %s", p % 13, token_text(expected.survivors[i])));
+          end
+        if (!found)
+          fail($sformatf("bench: pattern %0d lost state %0d", p % 13, winner_state[p]));
+      end
+      wait_idle(400000.0);
+      check_counters("same-slot inserts");
+    endtask
+
+    // Finding 2: every continuation costs more than the beam
+    task hazard_beam(int streams[$]);
+      Graph graph;
+      FrameResult expected;
+      graph = new();
+      graph.layout(0, 16, 0, 0, 0, 0, 5, rng);
+      foreach (graph.states[i]) begin
+        logic [63:0] arcs[$];
+        for (int a = 0; a < 4; a++)
+          arcs.push_back(make_arc(24'(rng.below(16)), 16'(rng.range(8, 12)), 11'(rng.below(2048)), 0, a == 3));
+        graph.place(graph.states[i], arcs, 1, rng);
+      end
+      settings.start_state = 0;
+      settings.beam_init = 16'd160;
+      settings.beam_min = 16'd160;
+      settings.beam_max = 16'd160;
+      load_graph(graph);
+      setup_registers(graph);
+      flush();
+      foreach (streams[i])
+        reg_write(REG_STREAM_RESET, streams[i]);
+      for (int f = 0; f < 4; f++)
+        foreach (streams[i]) begin
+          send(constant_block(streams[i], 176));
+          expected = pending[streams[i]].frames[pending[streams[i]].frames.size()-1];
+          if (expected.empty)
+            fail("bench: the beam case predicts an empty frame");
+        end
+      wait_idle(400000.0);
+      check_counters("continuations over the beam");
+    endtask
+
+    // Finding 3: all arcs pass, 512 tokens to 512 distinct slots
+    task hazard_all_pass(int streams[$]);
+      Graph graph;
+      int order[$];
+      int first[$];
+      logic [63:0] start_arcs[$];
+      FrameResult expected;
+      graph = new();
+      graph.layout(0, 512, 0, 0, 0, 0, 5, rng);
+      for (int s = 0; s < 512; s++)
+        order.push_back(s);
+      for (int i = 0; i < 512; i++) begin
+        int swap;
+        int held;
+        swap = i + int'(rng.below(512 - i));
+        held = order[i];
+        order[i] = order[swap];
+        order[swap] = held;
+      end
+      for (int i = 0; i < 128; i++)
+        first.push_back(order[4 * i]);
+      for (int s = 0; s < 512; s++) begin
+        logic [63:0] arcs[$];
+        int slot;
+        slot = -1;
+        foreach (first[i])
+          if (first[i] == s)
+            slot = i;
+        for (int a = 0; a < 4; a++)
+          arcs.push_back(make_arc(24'(slot >= 0 ? order[4 * slot + a] : rng.below(512)), 16'(rng.range(0, 100)),
+                                  11'(rng.below(2048)), 0, a == 3));
+        graph.place(24'(s), arcs, 1, rng);
+      end
+      foreach (first[i])
+        start_arcs.push_back(make_arc(24'(first[i]), 16'(rng.range(0, 100)), 11'(rng.below(2048)), 0, i == 127));
+      graph.add_state(24'd1024, start_arcs, rng);
+
+      settings.start_state = 1024;
+      settings.beam_init = 16'hFFFF;
+      settings.beam_min = 16'hFFFF;
+      settings.beam_max = 16'hFFFF;
+      load_graph(graph);
+      setup_registers(graph);
+      flush();
+      foreach (streams[i])
+        reg_write(REG_STREAM_RESET, streams[i]);
+      for (int f = 0; f < 3; f++)
+        foreach (streams[i]) begin
+          send(normal_block(streams[i], rng, 100));
+          expected = pending[streams[i]].frames[pending[streams[i]].frames.size()-1];
+          if (f == 1 && expected.survivors.size() != 512)
+            fail($sformatf("bench: all-pass case predicts %0d survivors", expected.survivors.size()));
+        end
+      wait_idle(400000.0);
+      check_counters("all arcs passing");
+    endtask
+
+    task test_hazards();
+      int streams[$];
+      limit_ns = 3000000;
+      scores.lane_aware = 1;
+      settings = random_settings();
+      settings.target = 10'd512;
+      settings.shift = 0;
+      set_axi(90, 90, 90, 2, 10, 2, 10, 30);
+      for (int lane = 0; lane < 8; lane++)
+        streams.push_back(pick_stream(lane));
+      hazard_same_slot('{streams[0], streams[5]});
+      hazard_beam('{streams[1], streams[6]});
+      hazard_all_pass(streams);
+    endtask
+
+    // -------------------------------------------------------------------
+    // spills under write contention, and graph changes
+
+    task test_spill();
+      Graph graph;
+      int streams[$];
+      limit_ns = 3000000;
+      settings = random_settings();
+      settings.target = 10'd300;
+      settings.beam_max = 16'd3000;
+      graph = random_graph(0);
+      settings.start_state = graph.states[0];
+      set_axi(100, 50, 25, 2, 6, 20, 60, 30);
+      scores.max_active = 8;
+      load_graph(graph);
+      setup_registers(graph);
+      for (int lane = 0; lane < 8; lane++)
+        streams.push_back(pick_stream(lane));
+
+      // each stream's next block right behind its last one
+      overlaps = 0;
+      for (int f = 0; f < 5; f++)
+        foreach (streams[i])
+          send(normal_block(streams[i], rng, 600));
+      wait_idle(400000.0);
+      check_counters("spill contention");
+      $display("%0d blocks started before the stream's previous record", overlaps);
+      if (overlaps == 0)
+        fail("no block started while its stream's previous spill was in flight");
+
+      // a changed graph after a core reset needs no flush
+      graph.fill(rng, 0, 300, 2047, 0, 0);
+      load_graph(graph);
+      core_reset(16);
+      wait_core(4);
+      setup_registers(graph);
+      random_traffic(streams, 3, 600);
+      wait_idle(400000.0);
+      check_counters("changed graph after a core reset");
+    endtask
+
+    // -------------------------------------------------------------------
+    // one run
+
+    task run();
+      fork
+        watchdog();
+      join_none
+      reset_all();
+      $display("test %s seed %0d period %0.3f ns", test_name, seed, sys.core_period);
+      wait_core(4);
+      tap.reset_by_tms();
+      case (test_name)
+        "workload": test_workload();
+        "traffic": test_traffic();
+        "scores": test_scores();
+        "registers": test_registers();
+        "tap": test_tap();
+        "resets": test_resets();
+        "reset_transfers": test_reset_transfers();
+        "hazards": test_hazards();
+        "spill": test_spill();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish();
+    endtask
+  endclass
+
+endpackage
