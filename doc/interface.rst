@@ -324,7 +324,8 @@ Every burst is INCR with ``arsize`` and ``awsize`` 5 (32 bytes), and
 ``wstrb`` is all ones. ``axi_rready`` and ``axi_bready`` are high whenever
 the core domain is out of reset, because a lane reads only with room
 reserved for all beats. Writes are never interleaved: the W beats follow the
-AW order, and an AW is never later than the first W beat of its burst. Read
+AW order, and the cluster presents each AW no later than the first W beat of
+its burst (the fabric may still accept that W beat first). Read
 data of different IDs may interleave in any order that AXI4 allows.
 
 Error responses. A miss beat with ``rresp`` other than OKAY is not cached,
@@ -339,7 +340,9 @@ A beat transfers when ``score_valid`` and ``score_ready`` are both high. Beats
 of one block arrive in order, with ``score_stream`` on every beat and
 ``score_last`` on the 128th. Blocks for different lanes may interleave beat
 by beat. A lane must receive its blocks one after another, and a beat for a
-lane that cannot take it holds the port (head-of-line blocking), so the order
+lane that cannot take it holds the port (head-of-line blocking). The port has
+a two-beat ingress buffer, so up to two beats are accepted before the
+dispatch decision and wait there, so the order
 of blocks decides how busy the lanes are. A lane takes a beat at most every
 second cycle and starts a block only when it has finished decoding its last
 one, so the port reaches one beat per cycle only when blocks for at least two
