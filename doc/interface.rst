@@ -342,8 +342,8 @@ of one block arrive in order, with ``score_stream`` on every beat and
 by beat. A lane must receive its blocks one after another, and a beat for a
 lane that cannot take it holds the port (head-of-line blocking). The port has
 a two-beat ingress buffer, so up to two beats are accepted before the
-dispatch decision and wait there, so the order
-of blocks decides how busy the lanes are. A lane takes a beat at most every
+dispatch decision and wait there. The order of blocks therefore decides
+how busy the lanes are. A lane takes a beat at most every
 second cycle and starts a block only when it has finished decoding its last
 one, so the port reaches one beat per cycle only when blocks for at least two
 lanes interleave.
