@@ -99,6 +99,14 @@ module wfst_lane
   // scan chains are stitched after synthesis
   assign scan_out = '0;
 
+  // The reset enters through one register at the pin, so that its tree
+  // inside the lane has a whole cycle instead of the port's share of it.
+  logic                            lane_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    lane_rst_n <= core_rst_n;
+  end
+
   // port registers
   logic                            cmd_open;
   logic                            take_valid;
@@ -163,7 +171,7 @@ module wfst_lane
 
   lane_io u_io (
     .clk                   (core_clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (lane_rst_n),
     .scan_en               (scan_en),
     .test_bist_mode        (test_bist_mode),
     .cmd_valid             (cmd_valid),
@@ -333,7 +341,7 @@ module wfst_lane
 
   lane_ctrl u_ctrl (
     .clk                  (core_clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (lane_rst_n),
     .cmd_open             (cmd_open),
     .take_valid           (take_valid),
     .take_stream          (take_stream),
@@ -387,7 +395,7 @@ module wfst_lane
 
   lane_score_load u_score (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (lane_rst_n),
     .start        (start),
     .stream       (stream),
     .beat_valid   (beat_valid),
@@ -421,7 +429,7 @@ module wfst_lane
 
   lane_frontier u_frontier (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (lane_rst_n),
     .scan_en         (scan_en),
     .lane            (lane),
     .surv_base       (surv_base),
@@ -480,7 +488,7 @@ module wfst_lane
     .ARC_LANES (ARC_LANES)
   ) u_fetch (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (lane_rst_n),
     .decode          (decode),
     .region1         (region1),
     .region2         (region2),
@@ -531,7 +539,7 @@ module wfst_lane
     .META_W    (META_W)
   ) u_cache (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (lane_rst_n),
     .scan_en      (scan_en),
     .flush        (flush),
     .graph_base   (graph_base),
@@ -595,7 +603,7 @@ module wfst_lane
       .ARC_LANES (ARC_LANES)
     ) u_unit (
       .clk          (core_clk),
-      .rst_n        (core_rst_n),
+      .rst_n        (lane_rst_n),
       .arc          (head_arcs[unit]),
       .lookup       (unit_lookup[unit]),
       .enable       (unit_enable[unit]),
@@ -642,7 +650,7 @@ module wfst_lane
     .ARC_LANES (ARC_LANES)
   ) u_table (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (lane_rst_n),
     .scan_en      (scan_en),
     .frame_start  (frame_start),
     .active_side  (active_side),
@@ -680,7 +688,7 @@ module wfst_lane
     .ARC_LANES (ARC_LANES)
   ) u_spill (
     .clk                   (core_clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (lane_rst_n),
     .scan_en               (scan_en),
     .lane                  (lane),
     .surv_base             (surv_base),
@@ -745,7 +753,7 @@ module wfst_lane
     .ARC_LANES (ARC_LANES)
   ) u_mem (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (lane_rst_n),
     .scan_en         (scan_en),
     .test_bist_mode  (test_bist_mode),
     .bist_start      (mem_bist_start),
