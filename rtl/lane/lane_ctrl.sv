@@ -63,7 +63,7 @@ module lane_ctrl
   output logic [15:0]           spill_arcs,
   output logic [15:0]           spill_decode_cycles,
   output logic [15:0]           spill_frame_cycles,
-  output logic [7:0]            spill_misses,
+  output logic [15:0]           spill_misses,
   output logic [COUNT_W-1:0]    spill_collisions
 );
 
@@ -89,7 +89,7 @@ module lane_ctrl
   logic                issued_q;
   logic [15:0]         decode_cycles_q;
   logic [15:0]         arcs_q;
-  logic [7:0]          misses_q;
+  logic [15:0]         misses_q;
   logic                read_error_q;
   logic                format_error_q;
   logic [16:0]         arcs_sum;
@@ -104,7 +104,7 @@ module lane_ctrl
   logic [15:0]         drain_arcs_q;
   logic [15:0]         drain_decode_cycles_q;
   logic [15:0]         drain_frame_cycles_q;
-  logic [7:0]          drain_misses_q;
+  logic [15:0]         drain_misses_q;
 
   assign cmd_open = (phase_q == IDLE);
   assign start = take_valid && (phase_q == IDLE);

@@ -22,7 +22,7 @@ module lane_io
   output logic [15:0]                     done_arcs,
   output logic [15:0]                     done_decode_cycles,
   output logic [15:0]                     done_frame_cycles,
-  output logic [7:0]                      done_misses,
+  output logic [15:0]                     done_misses,
   output logic [COUNT_W-1:0]              done_evictions,
   output logic [3:0]                      done_errors,
 
@@ -120,7 +120,7 @@ module lane_io
   input  logic [15:0]                     report_arcs,
   input  logic [15:0]                     report_decode_cycles,
   input  logic [15:0]                     report_frame_cycles,
-  input  logic [7:0]                      report_misses,
+  input  logic [15:0]                     report_misses,
   input  logic [COUNT_W-1:0]              report_collisions,
   input  logic [3:0]                      report_errors,
 

@@ -37,7 +37,7 @@ module lane_spill
   input  logic [15:0]                     arcs,
   input  logic [15:0]                     decode_cycles,
   input  logic [15:0]                     frame_cycles,
-  input  logic [7:0]                      misses,
+  input  logic [15:0]                     misses,
   input  logic [COUNT_W-1:0]              collisions,
   output logic                            busy,
   output logic [6:0]                      busy_stream,
@@ -80,7 +80,7 @@ module lane_spill
   output logic [15:0]                     report_arcs,
   output logic [15:0]                     report_decode_cycles,
   output logic [15:0]                     report_frame_cycles,
-  output logic [7:0]                      report_misses,
+  output logic [15:0]                     report_misses,
   output logic [COUNT_W-1:0]              report_collisions,
   output logic [3:0]                      report_errors
 );
@@ -119,7 +119,7 @@ module lane_spill
   logic [15:0]         arcs_q;
   logic [15:0]         decode_cycles_q;
   logic [15:0]         frame_cycles_q;
-  logic [7:0]          misses_q;
+  logic [15:0]         misses_q;
   logic [COUNT_W-1:0]  collisions_q;
   logic [COST_W:0]     limit_sum;
   logic                write_error_q;

@@ -23,7 +23,7 @@ module wfst_lane
   output logic [15:0]           done_arcs,
   output logic [15:0]           done_decode_cycles,
   output logic [15:0]           done_frame_cycles,
-  output logic [7:0]            done_misses,
+  output logic [15:0]           done_misses,
   output logic [COUNT_W-1:0]    done_evictions,
   output logic [3:0]            done_errors,
 
@@ -147,7 +147,7 @@ module wfst_lane
   logic [15:0]                     report_arcs;
   logic [15:0]                     report_decode_cycles;
   logic [15:0]                     report_frame_cycles;
-  logic [7:0]                      report_misses;
+  logic [15:0]                     report_misses;
   logic [COUNT_W-1:0]              report_collisions;
   logic [3:0]                      report_errors;
   logic [2:0]                      lane;
@@ -335,7 +335,7 @@ module wfst_lane
   logic [15:0]                     spill_arcs;
   logic [15:0]                     spill_decode_cycles;
   logic [15:0]                     spill_frame_cycles;
-  logic [7:0]                      spill_misses;
+  logic [15:0]                     spill_misses;
   logic [COUNT_W-1:0]              spill_collisions;
   logic                            req_valid;
 

@@ -34,7 +34,7 @@ module cluster_regs
   input  logic [18:0]                       add_hit_arcs,
   input  logic [18:0]                       add_hit_cycles,
   input  logic [18:0]                       add_frame_cycles,
-  input  logic [10:0]                       add_misses,
+  input  logic [18:0]                       add_misses,
   input  logic [12:0]                       add_evictions,
   input  logic [3:0]                        add_errors,
 

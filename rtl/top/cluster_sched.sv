@@ -40,7 +40,7 @@ module cluster_sched
   input  logic [LANES-1:0][15:0]        done_arcs,
   input  logic [LANES-1:0][15:0]        done_decode_cycles,
   input  logic [LANES-1:0][15:0]        done_frame_cycles,
-  input  logic [LANES-1:0][7:0]         done_misses,
+  input  logic [LANES-1:0][15:0]        done_misses,
   input  logic [LANES-1:0][COUNT_W-1:0] done_evictions,
   input  logic [LANES-1:0][3:0]         done_errors,
 
@@ -52,7 +52,7 @@ module cluster_sched
   output logic [18:0]                   add_hit_arcs,
   output logic [18:0]                   add_hit_cycles,
   output logic [18:0]                   add_frame_cycles,
-  output logic [10:0]                   add_misses,
+  output logic [18:0]                   add_misses,
   output logic [12:0]                   add_evictions,
   output logic [3:0]                    add_errors
 );
@@ -238,7 +238,7 @@ module cluster_sched
   logic [COLUMNS-1:0][16:0] column_hit_arcs;
   logic [COLUMNS-1:0][16:0] column_hit_cycles;
   logic [COLUMNS-1:0][16:0] column_frame_cycles;
-  logic [COLUMNS-1:0][8:0]  column_misses;
+  logic [COLUMNS-1:0][16:0] column_misses;
   logic [COLUMNS-1:0][10:0] column_evictions;
   logic [COLUMNS-1:0][3:0]  column_errors;
 
@@ -249,7 +249,7 @@ module cluster_sched
     logic [1:0][15:0] arcs;
     logic [1:0][15:0] decode_cycles;
     logic [1:0][15:0] frame_cycles;
-    logic [1:0][7:0]  misses;
+    logic [1:0][15:0] misses;
     logic [1:0][9:0]  evictions;
     logic [1:0][3:0]  errors;
 
@@ -263,7 +263,7 @@ module cluster_sched
       logic [15:0]        arcs_q;
       logic [15:0]        decode_cycles_q;
       logic [15:0]        frame_cycles_q;
-      logic [7:0]         misses_q;
+      logic [15:0]        misses_q;
       logic [COUNT_W-1:0] evictions_q;
       logic [3:0]         errors_q;
 
@@ -306,7 +306,7 @@ module cluster_sched
         column_hit_arcs[column] <= 17'd0;
         column_hit_cycles[column] <= 17'd0;
         column_frame_cycles[column] <= 17'd0;
-        column_misses[column] <= 9'd0;
+        column_misses[column] <= 17'd0;
         column_evictions[column] <= 11'd0;
         column_errors[column] <= 4'd0;
       end else begin
@@ -317,7 +317,7 @@ module cluster_sched
         column_hit_arcs[column] <= pair_sum(arcs[0], arcs[1], hit);
         column_hit_cycles[column] <= pair_sum(decode_cycles[0], decode_cycles[1], hit);
         column_frame_cycles[column] <= pair_sum(frame_cycles[0], frame_cycles[1], valid);
-        column_misses[column] <= 9'(pair_sum(16'(misses[0]), 16'(misses[1]), valid));
+        column_misses[column] <= 17'(pair_sum(16'(misses[0]), 16'(misses[1]), valid));
         column_evictions[column] <= 11'(pair_sum(16'(evictions[0]), 16'(evictions[1]), valid));
         column_errors[column] <= errors[0] | errors[1];
       end
@@ -332,7 +332,7 @@ module cluster_sched
   logic [1:0][17:0] half_hit_arcs;
   logic [1:0][17:0] half_hit_cycles;
   logic [1:0][17:0] half_frame_cycles;
-  logic [1:0][9:0]  half_misses;
+  logic [1:0][17:0] half_misses;
   logic [1:0][11:0] half_evictions;
   logic [1:0][3:0]  half_errors;
 
@@ -349,7 +349,7 @@ module cluster_sched
         half_hit_arcs[half] <= 18'd0;
         half_hit_cycles[half] <= 18'd0;
         half_frame_cycles[half] <= 18'd0;
-        half_misses[half] <= 10'd0;
+        half_misses[half] <= 18'd0;
         half_evictions[half] <= 12'd0;
         half_errors[half] <= 4'd0;
       end else begin
@@ -360,7 +360,7 @@ module cluster_sched
         half_hit_arcs[half] <= 18'(column_hit_arcs[A]) + 18'(column_hit_arcs[B]);
         half_hit_cycles[half] <= 18'(column_hit_cycles[A]) + 18'(column_hit_cycles[B]);
         half_frame_cycles[half] <= 18'(column_frame_cycles[A]) + 18'(column_frame_cycles[B]);
-        half_misses[half] <= 10'(column_misses[A]) + 10'(column_misses[B]);
+        half_misses[half] <= 18'(column_misses[A]) + 18'(column_misses[B]);
         half_evictions[half] <= 12'(column_evictions[A]) + 12'(column_evictions[B]);
         half_errors[half] <= column_errors[A] | column_errors[B];
       end
@@ -376,7 +376,7 @@ module cluster_sched
       add_hit_arcs <= 19'd0;
       add_hit_cycles <= 19'd0;
       add_frame_cycles <= 19'd0;
-      add_misses <= 11'd0;
+      add_misses <= 19'd0;
       add_evictions <= 13'd0;
       add_errors <= 4'd0;
     end else begin
@@ -386,7 +386,7 @@ module cluster_sched
       add_hit_arcs <= 19'(half_hit_arcs[0]) + 19'(half_hit_arcs[1]);
       add_hit_cycles <= 19'(half_hit_cycles[0]) + 19'(half_hit_cycles[1]);
       add_frame_cycles <= 19'(half_frame_cycles[0]) + 19'(half_frame_cycles[1]);
-      add_misses <= 11'(half_misses[0]) + 11'(half_misses[1]);
+      add_misses <= 19'(half_misses[0]) + 19'(half_misses[1]);
       add_evictions <= 13'(half_evictions[0]) + 13'(half_evictions[1]);
       add_errors <= half_errors[0] | half_errors[1];
     end

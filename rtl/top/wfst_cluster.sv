@@ -130,7 +130,7 @@ module wfst_cluster
   logic [18:0]      add_hit_arcs;
   logic [18:0]      add_hit_cycles;
   logic [18:0]      add_frame_cycles;
-  logic [10:0]      add_misses;
+  logic [18:0]      add_misses;
   logic [12:0]      add_evictions;
   logic [3:0]       add_errors;
   logic             enable;
@@ -211,7 +211,7 @@ module wfst_cluster
   logic [LANES-1:0][15:0]       done_arcs;
   logic [LANES-1:0][15:0]       done_decode_cycles;
   logic [LANES-1:0][15:0]       done_frame_cycles;
-  logic [LANES-1:0][7:0]        done_misses;
+  logic [LANES-1:0][15:0]       done_misses;
   logic [LANES-1:0][COUNT_W-1:0] done_evictions;
   logic [LANES-1:0][3:0]        done_errors;
 
