@@ -105,6 +105,7 @@ package wfst_axi;
     logic [ID_W-1:0] aw_id_held;
     logic [LEN_W-1:0] aw_length_held;
     bit w_waiting;
+    bit aw_presented;
     logic [DATA_W-1:0] w_data_held;
     logic w_last_held;
 
@@ -143,6 +144,7 @@ package wfst_axi;
       ar_waiting = 0;
       aw_waiting = 0;
       w_waiting = 0;
+      aw_presented = 0;
       arready = 0;
       awready = 0;
       wready = 0;
@@ -293,6 +295,7 @@ package wfst_axi;
         fail("AW changed before it was accepted");
       awready = rng.chance(aw_ready_percent);
       aw_waiting = awvalid && !awready;
+      aw_presented = aw_waiting;
       aw_address_held = awaddr;
       aw_id_held = awid;
       aw_length_held = awlen;
@@ -308,16 +311,17 @@ package wfst_axi;
           fail($sformatf("record of stream %0d before its spill was answered", burst.stream()));
         writes_open.push_back(burst);
         writes_pending++;
-        if (early_beats.size() > 0)
-          fail($sformatf("%s to 0x%0h (id %0d): AW accepted after %0d of its W beats", awid[0] ? "record" : "spill",
-                         awaddr, awid, early_beats.size()));
         while (early_beats.size() > 0 && writes_open.size() > 0)
           take_beat(early_beats.pop_front(), early_lasts.pop_front());
       end
 
-      // W: beats follow the AW order, and never lead their AW
+      // W: beats follow the AW order. The slave may take a beat before its
+      // AW, but the cluster must present the AW no later than the beat.
       if (w_waiting && (!wvalid || wdata != w_data_held || wlast != w_last_held))
         fail("W changed before it was accepted");
+      if (wvalid && writes_open.size() == 0 && (!aw_presented || early_beats.size() > int'(awlen)))
+        fail($sformatf("W beat offered before its AW was presented (AW valid %b, %0d beats taken ahead of it)",
+                       aw_presented, early_beats.size()));
       wready = rng.chance(w_ready_percent);
       w_waiting = wvalid && !wready;
       w_data_held = wdata;

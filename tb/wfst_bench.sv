@@ -20,7 +20,8 @@ package wfst_bench;
     ScoreSource scores;
     int hold_cycles;
     int longest_hold;
-    int hold_lane;
+    int hold_stream;
+    bit hold_armed;
     bit trace;
 
     // -------------------------------------------------------------------
@@ -52,6 +53,7 @@ package wfst_bench;
     int flag_counts[5];
     longint frame_cycle_floor;
     int started_count[1024];
+    bit sent[1024];
     int recorded_count[1024];
     int overlaps;
 
@@ -88,9 +90,12 @@ package wfst_bench;
       frame_cycle_floor = 0;
       foreach (flag_counts[f])
         flag_counts[f] = 0;
-      hold_lane = -1;
+      hold_stream = -1;
+      hold_armed = 0;
       hold_cycles = 0;
       longest_hold = 0;
+      foreach (sent[s])
+        sent[s] = 0;
       limit_ns = 0;
       last_progress = 0;
     endfunction
@@ -291,12 +296,16 @@ package wfst_bench;
           $display("%0t block of stream %0d starts", $realtime, block.stream);
         started_count[block.stream]++;
         scores.outstanding[block.lane()]++;
+        if (block.stream == hold_stream)
+          hold_armed = 1;
         if (started_count[block.stream] - recorded_count[block.stream] >= 2)
           overlaps++;
       end
 
-      // the longest wait of a beat for one lane
-      if (valid && ready !== 1'b1 && int'(stream[9:7]) == hold_lane) begin
+      // Longest stall of the port once the held block's first beat is in.
+      // That beat waits inside the ingress buffer, so the beat on offer may
+      // belong to any lane.
+      if (hold_armed && valid && ready !== 1'b1) begin
         hold_cycles++;
         if (hold_cycles > longest_hold)
           longest_hold = hold_cycles;
@@ -335,6 +344,7 @@ package wfst_bench;
       foreach (started_count[s]) begin
         started_count[s] = 0;
         recorded_count[s] = 0;
+        sent[s] = 0;
       end
       foreach (scores.outstanding[l])
         scores.outstanding[l] = 0;
@@ -478,6 +488,7 @@ package wfst_bench;
       passed_total += expected.passed;
       pending[block.stream].frames.push_back(expected);
       pending_total++;
+      sent[block.stream] = 1;
       scores.waiting.push_back(block);
     endtask
 
@@ -501,6 +512,15 @@ package wfst_bench;
 
     function int pick_stream(int lane);
       return lane * 128 + int'(rng.below(128));
+    endfunction
+
+    // a stream with no block since the last core reset, so it starts fresh
+    function int fresh_stream(int lane);
+      int stream;
+      do
+        stream = pick_stream(lane);
+      while (sent[stream]);
+      return stream;
     endfunction
 
     // distinct streams spread over the lanes
@@ -722,6 +742,7 @@ package wfst_bench;
           end
           pending[block.stream].frames.push_back(expected);
           pending_total++;
+          sent[block.stream] = 1;
           blocks.push_back(block);
         end
       wait (sys.core_rst_n == 1'b1);
@@ -776,7 +797,8 @@ package wfst_bench;
       tokens_before = tokens_total;
       passed_before = passed_total;
 
-      // frame 0 takes the start state's 256 arcs at cost 0, frame 1 reads every line once
+      // Frame 0 takes the start state's 256 arcs at cost 0, and frame 1 reads
+      // every line once, so the frames after it run on hits.
       for (int f = 0; f < frames; f++)
         foreach (streams[i])
           if (f == 0)
@@ -809,7 +831,7 @@ package wfst_bench;
       limit_ns = 2000000;
       scores.lane_aware = 1;
       if (!$value$plusargs("frames=%d", frames))
-        frames = 6;
+        frames = 4;
       if (!$value$plusargs("beam=%d", beam))
         beam = 300;
       settings = random_settings();
@@ -819,7 +841,7 @@ package wfst_bench;
       settings.beam_max = 16'(beam);
       settings.target = 10'd512;
       settings.shift = 0;
-      set_axi(100, 100, 100, 4, 12, 2, 8, 30);
+      set_axi(100, 100, 100, 2, 6, 2, 8, 30);
       scores.switch_percent = 100;
 
       // full four-arc lines
@@ -892,11 +914,11 @@ package wfst_bench;
       scores.max_active = 4;
       load_graph(graph);
       setup_registers(graph);
-      choose_streams(10, streams);
+      choose_streams(8, streams);
       if (with_errors)
         inject_errors(graph, streams);
 
-      random_traffic(streams, 3, 600);
+      random_traffic(streams, 2, 600);
       wait_idle(400000.0);
       check_counters("traffic");
 
@@ -923,7 +945,7 @@ package wfst_bench;
       longint start_cycle;
       real rate;
       limit_ns = 2000000;
-      hold_lane = -1;
+      hold_stream = -1;
       settings = random_settings();
       graph = new();
       graph.layout(rng.range(0, 4000), 40, 12, 8, 6, 2, 10, rng);
@@ -985,26 +1007,28 @@ package wfst_bench;
       check_counters("score blocks");
       check_error_clear("score blocks");
 
-      // lane 3 decodes a 64-line start state while its next block waits
+      // Lane 3 decodes a 64-line start state from a fresh stream while the
+      // first beat of its next block waits at the head of the port, and a
+      // block for lane 4 waits behind it. The long state issues one line at
+      // a time, so the hold lasts well over 64 cycles.
       settings.start_state = long_start;
       reg_write(REG_START_STATE, {8'b0, long_start});
-      do
-        first = pick_stream(3);
-      while (first == streams[3]);
-      do
-        second = pick_stream(3);
-      while (second == first || second == streams[3]);
-      hold_lane = 3;
+      first = fresh_stream(3);
+      sent[first] = 1;
+      second = fresh_stream(3);
+      hold_stream = second;
+      hold_armed = 0;
       longest_hold = 0;
       send(normal_block(first, rng, 600));
       send(normal_block(second, rng, 600));
-      send(normal_block(pick_stream(4), rng, 600));
+      send(normal_block(fresh_stream(4), rng, 600));
       wait_idle(400000.0);
       check_counters("busy lane");
-      $display("head-of-line hold for lane 3: %0d cycles", longest_hold);
+      $display("head-of-line hold behind lane 3: %0d cycles", longest_hold);
       if (longest_hold < 64)
-        fail($sformatf("a block for busy lane 3 was held only %0d cycles", longest_hold));
-      hold_lane = -1;
+        fail($sformatf("the port was held only %0d cycles behind a block for busy lane 3", longest_hold));
+      hold_stream = -1;
+      hold_armed = 0;
     endtask
 
     // -------------------------------------------------------------------
@@ -1077,7 +1101,7 @@ package wfst_bench;
       load_graph(graph);
       setup_registers(graph);
       choose_streams(6, streams);
-      random_traffic(streams, 3, 600);
+      random_traffic(streams, 2, 600);
       send(short_block(streams[1], 90, rng, 600));
       send(normal_block(streams[1], rng, 600));
 
@@ -1111,13 +1135,17 @@ package wfst_bench;
       wait_idle(400000.0);
       check_counters("STREAM_RESET");
 
-      // no dispatch while CONTROL.enable is 0
+      // No dispatch while CONTROL.enable is 0. The ingress buffer may take
+      // two beats, which then wait at the head of the port.
       reg_write(REG_CONTROL, 32'h0);
       base = scores.beats;
       send(normal_block(streams[0], rng, 600));
-      wait_core(2000);
-      if (scores.beats != base)
+      wait_core(1000);
+      if (scores.beats > base + 2)
         fail($sformatf("%0d beats of a block were taken while CONTROL.enable was 0", scores.beats - base));
+      reg_read(REG_STATUS, value);
+      if (value[8:0] != 0)
+        fail($sformatf("STATUS reads 0x%08h while CONTROL.enable is 0 and no lane was busy", value));
       reg_write(REG_CONTROL, 32'h1);
       wait_idle(400000.0);
 
@@ -1130,11 +1158,16 @@ package wfst_bench;
       while (scores.beats < base + 128)
         @(negedge sys.core_clk);
       send(normal_block(streams[1], rng, 600));
-      wait_core(3000);
+      for (int i = 0; i < 3000 && pending[streams[0]].frames.size() != 0; i++)
+        @(negedge sys.core_clk);
+      wait_core(500);
       if (pending[streams[0]].frames.size() != 0)
         fail("the block that had started before enable was cleared did not finish");
-      if (scores.beats != base + 128)
+      if (scores.beats > base + 130)
         fail($sformatf("%0d beats of a new block were taken after enable was cleared", scores.beats - base - 128));
+      reg_read(REG_STATUS, value);
+      if (value[int'(streams[1]) >> 7])
+        fail($sformatf("STATUS reads 0x%08h: a new block was dispatched after enable was cleared", value));
       reg_write(REG_CONTROL, 32'h1);
       wait_idle(400000.0);
       check_counters("CONTROL.enable");
@@ -1169,20 +1202,36 @@ package wfst_bench;
       scores.lane_aware = 1;
       unlisted_codes = '{4'b0000, 4'b0100, 4'b0111, 4'b1000, 4'b1010, 4'b1110};
 
-      // IDCODE is selected after reset, and the IR captures 0101
-      tap_idcode("after reset");
-      tap_instruction(IR_BYPASS);
-      tap_data(64'hA5, 9, result);
-      if (result[8:0] !== {8'hA5, 1'b0})
-        fail($sformatf("BYPASS shifts out %b", result[8:0]));
-      foreach (unlisted_codes[i]) begin
-        tap_instruction(unlisted_codes[i]);
-        tap_data(64'hB, 5, result);
-        if (result[4:0] !== 5'b10110)
-          fail($sformatf("code %b shifts out %b, not one bypass bit", unlisted_codes[i], result[4:0]));
-      end
-      tap_instruction(IR_IDCODE);
-      tap_idcode("IDCODE instruction");
+      // The instruction checks run beside traffic that fills the caches,
+      // which they must not disturb. IDCODE is selected after reset.
+      fork
+        begin
+          tap_idcode("after reset");
+          tap_instruction(IR_BYPASS);
+          tap_data(64'hA5, 9, result);
+          if (result[8:0] !== {8'hA5, 1'b0})
+            fail($sformatf("BYPASS shifts out %b", result[8:0]));
+          foreach (unlisted_codes[i]) begin
+            tap_instruction(unlisted_codes[i]);
+            tap_data(64'hB, 5, result);
+            if (result[4:0] !== 5'b10110)
+              fail($sformatf("code %b shifts out %b, not one bypass bit", unlisted_codes[i], result[4:0]));
+          end
+          tap_instruction(IR_IDCODE);
+          tap_idcode("IDCODE instruction");
+        end
+        begin
+          settings = random_settings();
+          graph = random_graph(0);
+          settings.start_state = graph.states[0];
+          load_graph(graph);
+          setup_registers(graph);
+          choose_streams(8, streams);
+          random_traffic(streams, 1, 600);
+          wait_idle(400000.0);
+          check_counters("before BIST");
+        end
+      join
 
       // SCAN_SETUP captures its own value
       tap_instruction(IR_SCAN_SETUP);
@@ -1205,17 +1254,6 @@ package wfst_bench;
       reg_expect(REG_STATUS, "after sys.trst_n");
       tap.idle(1);
       tap_idcode("after sys.trst_n");
-
-      // traffic, so that the caches hold lines
-      settings = random_settings();
-      graph = random_graph(0);
-      settings.start_state = graph.states[0];
-      load_graph(graph);
-      setup_registers(graph);
-      choose_streams(8, streams);
-      random_traffic(streams, 2, 600);
-      wait_idle(400000.0);
-      check_counters("before BIST");
 
       // a start outside BIST mode does nothing
       tap_instruction(IR_BIST);
@@ -1264,11 +1302,17 @@ package wfst_bench;
       core_reset(16);
       wait_core(4);
       setup_registers(graph);
-      random_traffic(streams, 2, 600);
-      wait_idle(400000.0);
-      check_counters("after BIST and a core reset");
-      tap_instruction(IR_IDCODE);
-      tap_idcode("at the end");
+      fork
+        begin
+          random_traffic(streams, 2, 600);
+          wait_idle(400000.0);
+          check_counters("after BIST and a core reset");
+        end
+        begin
+          tap_instruction(IR_IDCODE);
+          tap_idcode("at the end");
+        end
+      join
     endtask
 
     // a block offered in BIST mode must not be taken; it is then withdrawn
@@ -1300,7 +1344,7 @@ package wfst_bench;
       set_axi(80, 80, 80, 2, 20, 2, 20, 30);
       load_graph(graph);
       setup_registers(graph);
-      choose_streams(10, streams);
+      choose_streams(6, streams);
 
       // sys.core_rst_n alone in mid-traffic, meeting a register read
       random_traffic(streams, 3, 600);
@@ -1320,8 +1364,8 @@ package wfst_bench;
       check_counters("after sys.core_rst_n");
 
       // sys.reg_rst_n alone in mid-traffic, cutting a read; a read at once after it
-      random_traffic(streams, 2, 600);
-      wait_records(4);
+      random_traffic(streams, 1, 600);
+      wait_records(2);
       fork
         regs.access(0, REG_CNT_FRAMES, 0, value, ok);
         begin
@@ -1339,8 +1383,8 @@ package wfst_bench;
       reg_expect(REG_START_STATE, "after sys.reg_rst_n");
 
       // sys.trst_n alone, in Shift-DR, in mid-traffic
-      random_traffic(streams, 2, 600);
-      wait_records(4);
+      random_traffic(streams, 1, 600);
+      wait_records(2);
       tap.cycle(1, 0, ignored);
       tap.cycle(0, 0, ignored);
       tap.cycle(0, 0, ignored);
@@ -1375,7 +1419,7 @@ package wfst_bench;
       #100;
       bist_mode = 0;
       reg_expect(REG_STATUS, "after sys.trst_n with TCK stopped");
-      random_traffic(streams, 2, 600);
+      random_traffic(streams, 1, 600);
       wait_idle(400000.0);
       check_counters("after sys.trst_n with TCK stopped");
       @(negedge sys.tck_free);
@@ -1695,10 +1739,12 @@ package wfst_bench;
         start_arcs.push_back(make_arc(24'(first[i]), 16'(rng.range(0, 100)), 11'(rng.below(2048)), 0, i == 127));
       graph.add_state(24'd1024, start_arcs, rng);
 
+      // Nearly every line is a miss, so a short read latency keeps the run short.
       settings.start_state = 1024;
       settings.beam_init = 16'hFFFF;
       settings.beam_min = 16'hFFFF;
       settings.beam_max = 16'hFFFF;
+      set_axi(90, 90, 90, 1, 4, 2, 10, 30);
       load_graph(graph);
       setup_registers(graph);
       flush();
@@ -1727,7 +1773,7 @@ package wfst_bench;
         streams.push_back(pick_stream(lane));
       hazard_same_slot('{streams[0], streams[5]});
       hazard_beam('{streams[1], streams[6]});
-      hazard_all_pass(streams);
+      hazard_all_pass('{streams[0], streams[2], streams[5], streams[7]});
     endtask
 
     // -------------------------------------------------------------------

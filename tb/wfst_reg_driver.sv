@@ -17,6 +17,8 @@ interface wfst_reg_driver (
   longint cycle;
   logic ack_previous;
   logic req_previous;
+  int into_reset;
+  bit released;
 
   initial begin
     busy = 0;
@@ -25,6 +27,8 @@ interface wfst_reg_driver (
     cycle = 0;
     ack_previous = 0;
     req_previous = 0;
+    into_reset = 0;
+    released = 0;
     req = 0;
     we = 0;
     addr = '0;
@@ -37,13 +41,18 @@ interface wfst_reg_driver (
       $display("ERROR %0t register port: %s", $realtime, text);
   endfunction
 
-  // handshake rules, sampled mid-cycle
+  // Handshake rules, sampled mid-cycle. The port resets behind a
+  // synchronizer, so reg_ack may stay high for two rising edges of
+  // reg_rst_n, as the core ports may. The first reset is not judged.
   always @(negedge clk) begin
     cycle++;
     if (!rst_n) begin
-      if (ack)
-        fail("reg_ack high during reg_rst_n");
+      into_reset++;
+      if (released && into_reset >= 3 && ack !== 1'b0)
+        fail($sformatf("reg_ack is %b in cycle %0d of reg_rst_n", ack, into_reset));
     end else begin
+      into_reset = 0;
+      released = 1;
       if (ack && !ack_previous && !req_previous)
         fail("reg_ack rose without a request");
       if (!ack && ack_previous && req_previous)

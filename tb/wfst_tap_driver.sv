@@ -2,6 +2,7 @@
 
 interface wfst_tap_driver (
   input  logic tck,
+  input  logic tck_free,
   input  logic trst_n,
   output logic tms,
   output logic tdi,
@@ -21,6 +22,13 @@ interface wfst_tap_driver (
   realtime sample_delay;
   bit trace;
 
+  // one TCK cycle asked of the pin process
+  bit requested;
+  bit request_mode;
+  bit request_data;
+  logic request_sample;
+  int unsigned cycles_done;
+
   initial begin
     state = TEST_LOGIC_RESET;
     errors = 0;
@@ -30,6 +38,11 @@ interface wfst_tap_driver (
     trace = $test$plusargs("trace");
     tms = 1;
     tdi = 0;
+    requested = 0;
+    request_mode = 1;
+    request_data = 0;
+    request_sample = 0;
+    cycles_done = 0;
   end
 
   function void fail(string text);
@@ -74,28 +87,44 @@ interface wfst_tap_driver (
     if (!trst_n)
       state = TEST_LOGIC_RESET;
 
-  // One TCK cycle, entered with TCK low. TMS and TDI change 2 ns after the
-  // falling edge, clear of the TAP's falling-edge flops. TDO is sampled just
-  // before the next falling edge, which is where the chip's TAP network
-  // takes it, and must be 0 unless the bit was launched in a shift state.
+  // TMS and TDI are driven, and TDO sampled, by this process on the
+  // free-running TCK with plain delays. Verilator does not wake the design's
+  // logic for a pin written inside a task that a class calls through the
+  // virtual interface, so the tasks below only hand their bits over.
+  always @(negedge tck_free) begin
+    if (requested) begin
+      #2;
+      tms = request_mode;
+      tdi = request_data;
+      #(10.0 - 2.0 + sample_delay);
+      request_sample = tdo;
+      requested = 0;
+      cycles_done++;
+    end
+  end
+
+  // One TCK cycle. TMS and TDI change 2 ns after a falling edge, clear of
+  // the TAP's falling-edge flops. TDO is sampled just before the next
+  // falling edge, which is where the chip's TAP network takes it, and must
+  // be 0 unless the bit was launched in a shift state.
   task automatic cycle(input bit mode, input bit data, output logic sampled);
     tap_state_t launched;
+    int unsigned target;
+    target = cycles_done + 1;
+    request_mode = mode;
+    request_data = data;
+    requested = 1;
+    wait (cycles_done == target);
     launched = state;
-    #2;
-    tms = mode;
-    tdi = data;
-    @(posedge tck);
     if (trst_n)
       state = next_state(state, mode);
-    #(sample_delay);
-    sampled = tdo;
+    sampled = request_sample;
     if (trace)
       $display("%0t tap %s tms %b tdi %b tdo %b", $realtime, launched.name(), mode, data, sampled);
     if (sampled === 1'bx || sampled === 1'bz)
       fail("TDO is unknown");
     else if (launched != SHIFT_DR && launched != SHIFT_IR && sampled !== 1'b0)
       fail($sformatf("TDO is 1 in state %s", launched.name()));
-    @(negedge tck);
   endtask
 
   task automatic reset_by_tms();

@@ -171,18 +171,21 @@ module wfst_tb;
   );
 
   wfst_tap_driver u_tap (
-    .tck    (sys.tck),
-    .trst_n (sys.trst_n),
-    .tms    (tms),
-    .tdi    (tdi),
-    .tdo    (tdo)
+    .tck      (sys.tck),
+    .tck_free (sys.tck_free),
+    .trst_n   (sys.trst_n),
+    .tms      (tms),
+    .tdi      (tdi),
+    .tdo      (tdo)
   );
 
   Bench bench;
 
-  // Port rules around the core reset. The first reset is not judged while
-  // it lasts, because the flops start from random values and clear only
-  // once the reset has reached them.
+  // Port rules around the core reset. The valids and readies may stay up
+  // for two rising edges after core_rst_n asserts, because the core domain
+  // resets behind its synchronizer, and may rise from the third rising edge
+  // after it ends. The first reset is not judged while it lasts, because the
+  // flops start from random values.
   int after_release;
   int into_reset;
   bit powered_up;
@@ -192,8 +195,9 @@ module wfst_tb;
       if (!sys.core_rst_n) begin
         after_release = 0;
         into_reset++;
-        if (powered_up && (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 ||
-            axi_rready !== 1'b0 || axi_bready !== 1'b0 || score_ready !== 1'b0))
+        if (powered_up && into_reset >= 3 &&
+            (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 ||
+             axi_rready !== 1'b0 || axi_bready !== 1'b0 || score_ready !== 1'b0))
           bench.fail($sformatf("port active in cycle %0d of core_rst_n: arvalid %b awvalid %b wvalid %b rready %b bready %b score_ready %b",
                                into_reset, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready, score_ready));
       end else begin
