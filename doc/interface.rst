@@ -580,7 +580,9 @@ cycles of a reset carry no transfer. A register access that meets a core
 reset either completed before it (a write is then cleared by the reset) or
 waits and completes after the core domain is out of reset. A register write whose request was raised
 before ``reg_rst_n`` may take effect once or not at all, and a read is lost.
-After ``reg_rst_n`` ends, the first request is acknowledged normally.
+``reg_ack`` falls at most 2 reg_clk cycles after ``reg_rst_n`` asserts,
+because the register port resets behind its own synchronizer. After
+``reg_rst_n`` ends, the first request is acknowledged normally.
 
 Throughput
 ----------
