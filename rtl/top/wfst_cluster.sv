@@ -72,6 +72,11 @@ module wfst_cluster
   // resets and test control
   logic             core_reset_n;
   logic             reg_reset_n;
+  logic             regs_reset_n;
+  logic             score_reset_n;
+  logic             sched_reset_n;
+  logic             rd_reset_n;
+  logic             wr_reset_n;
   logic             bist_mode;
   logic             bist_mode_core;
   logic [1:0]       test_control;
@@ -107,6 +112,16 @@ module wfst_cluster
     .lane_bist_done    (lane_bist_done),
     .lane_bist_fail    (lane_bist_fail)
   );
+
+  // One reset register for each unit of the strip, so that no single net
+  // carries the synchronous reset across the whole strip in one cycle.
+  always_ff @(posedge core_clk) begin
+    regs_reset_n <= core_reset_n;
+    score_reset_n <= core_reset_n;
+    sched_reset_n <= core_reset_n;
+    rd_reset_n <= core_reset_n;
+    wr_reset_n <= core_reset_n;
+  end
 
   cluster_tap u_tap (
     .tck               (tck),
@@ -162,7 +177,7 @@ module wfst_cluster
     .reg_wdata           (reg_wdata),
     .reg_rdata           (reg_rdata),
     .core_clk            (core_clk),
-    .core_rst_n          (core_reset_n),
+    .core_rst_n          (regs_reset_n),
     .scan_en             (scan_en),
     .lane_busy           (lane_busy),
     .bist_mode           (bist_mode_core),
@@ -223,7 +238,7 @@ module wfst_cluster
 
   cluster_score u_score (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (score_reset_n),
     .scan_en           (scan_en),
     .bist_mode         (bist_mode_core),
     .score_valid       (score_valid),
@@ -245,7 +260,7 @@ module wfst_cluster
 
   cluster_sched u_sched (
     .core_clk            (core_clk),
-    .core_rst_n          (core_reset_n),
+    .core_rst_n          (sched_reset_n),
     .enable              (enable),
     .bist_mode           (bist_mode_core),
     .head_valid          (head_valid),
@@ -307,7 +322,7 @@ module wfst_cluster
 
   cluster_axi_rd u_rd (
     .core_clk      (core_clk),
-    .core_rst_n    (core_reset_n),
+    .core_rst_n    (rd_reset_n),
     .scan_en       (scan_en),
     .axi_araddr    (axi_araddr),
     .axi_arid      (axi_arid),
@@ -336,7 +351,7 @@ module wfst_cluster
 
   cluster_axi_wr u_wr (
     .core_clk      (core_clk),
-    .core_rst_n    (core_reset_n),
+    .core_rst_n    (wr_reset_n),
     .scan_en       (scan_en),
     .axi_awaddr    (axi_awaddr),
     .axi_awid      (axi_awid),
