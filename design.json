@@ -96,6 +96,11 @@
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeram7_128x64",
     "wfst_lane"
   ],
   "platform": "asap7",

@@ -59,9 +59,10 @@ Clocks and constraints
 Each level has one constraint file for each mode, which sets the mode and the
 periods and reads the level's shared file. The shared file is arranged by
 clock and interface. Synthesis and layout read a fifth file, ``flow.sdc``,
-which is the functional mode with the test controls left free, so that they
-also time and repair the scan and memory test paths at speed. The reports of
-each stage time the four sign-off modes.
+which is the functional mode with ``scan_en`` left free, so that they also
+time and repair the scan paths at speed. The lane's ``flow.sdc`` leaves
+``test_bist_mode`` free too, for the memory test paths, which lie inside the
+lanes. The reports of each stage time the four sign-off modes.
 
 .. list-table::
    :header-rows: 1

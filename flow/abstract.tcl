@@ -1,5 +1,4 @@
-# Abstract of a placed block for the level above: its LEF, and the timing
-# view of the one corner whose libraries this session read
+# Abstract of a placed block for the level above, one corner a session
 
 source flow/load.tcl
 

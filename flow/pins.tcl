@@ -1,12 +1,4 @@
 # Pins from the level's order file
-#
-# Each line names an edge and port patterns, placed in file order (south and
-# north edges west to east, west and east edges south to north) with bus bits
-# in ascending order; name[a:b] stands for those bits. After the edge, 'centre'
-# puts the line in one run at the middle of the edge, at pin_centre_pitch, and
-# FROM-TO gives the line its own stretch, in fractions of the edge. The other
-# lines share what is left, and 'span EDGE FROM TO' keeps them within that
-# stretch.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,6 +8,13 @@ set edge_length [dict create \
   west [expr {[$die dy] / double($dbu)}] east [expr {[$die dy] / double($dbu)}]]
 
 # read the order
+# Each line names an edge and port patterns, placed in file order (south and
+# north edges west to east, west and east edges south to north) with bus bits
+# in ascending order, and name[a:b] stands for those bits. After the edge,
+# 'centre' puts the line in one run at the middle of the edge, at
+# pin_centre_pitch, and FROM-TO gives the line its own stretch, in fractions of
+# the edge. The other lines share what is left, and 'span EDGE FROM TO' keeps
+# them within that stretch.
 set open_groups [dict create]
 set centre_groups [dict create]
 set fixed_groups [dict create]

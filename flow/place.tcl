@@ -20,6 +20,12 @@ repair_design -case_ports
 
 repair_timing -setup
 detailed_placement
+
+set split [split_long_stitches 38.0]
+if {$split} {
+  puts "Scan chains: $split long stitches split by a latch after placement"
+  detailed_placement
+}
 check_placement
 
 # every supply pin of the new cells on its net

@@ -1,13 +1,4 @@
-# Scan chains stitched by placement, after a first global placement
-#
-# Flops are cut into chains of equal length by place. In a lane, chain k takes
-# the k-th share of the flops from the west and runs through it in narrow
-# columns, up one and down the next, from scan_in[k] back to scan_out[k] on the
-# south edge. At the top, chain k runs through its share of the top's flops, a
-# lockup latch, its lane's segment, a second lockup latch and one more top
-# flop to scan_out[k].
-# A latch also sits where a top segment passes from reg_clk flops to core_clk
-# flops, and wherever two flops in a row lie more than scan_stitch_limit apart.
+# Scan chains stitched by place, after global placement
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -30,8 +21,8 @@ proc port_net {name} {
   return [[[ord::get_db_block] findBTerm $name] getNet]
 }
 
-# a lockup latch placed at x, y (um), clocked like the flop before it, onto
-# a new net or the one given; returns its output net
+# A lockup latch placed at x, y (um), clocked like the flop before it, drives
+# a new net or the one given, which it returns.
 proc lockup_latch {name data clock_net x y {out ""}} {
   global block latch_master dbu latches
   set latch [odb::dbInst_create $block $latch_master $name]
@@ -47,9 +38,9 @@ proc lockup_latch {name data clock_net x y {out ""}} {
   return $out
 }
 
-# SI of each flop from the QN of the one before, starting at the net given,
-# with a latch ahead of a flop that lies too far from the last; returns the
-# QN net of the last flop
+# Each flop's SI takes the QN of the one before, starting at the net given,
+# with a latch ahead of a flop that lies too far from the last. The QN net of
+# the last flop is returned.
 proc stitch {name head members} {
   global scan_stitch_limit
   set net $head
@@ -104,8 +95,8 @@ proc shares {items count} {
   return $parts
 }
 
-# columns of about the given width from the first x, up one and down the
-# next; an even count of columns ends the run where it began, at the south
+# Columns of about the given width from the first x, up one and down the
+# next. An even count of columns ends the run where it began, at the south.
 proc serpentine {members width {even 0}} {
   set xs [lmap member $members { lindex $member 1 }]
   set low [tcl::mathfunc::min {*}$xs]
@@ -123,8 +114,11 @@ proc serpentine {members width {even 0}} {
   return [lmap pair [lsort -real -index 0 $keyed] { lindex $pair 1 }]
 }
 
+# In a lane, chain k takes the k-th share of the flops from the west and runs
+# from scan_in[k] up and back down its columns to scan_out[k]. At the top,
+# chain k runs through its share of the top's flops, a lockup latch, its lane's
+# segment, a second latch and one more top flop to scan_out[k].
 if {$::env(FLOW_TOP) eq "wfst_lane"} {
-  # lane: shares of the flops from the west, each up and back down
   set members [lsort -real -index 1 [dict get $flops core_clk]]
   set chain 0
   foreach share [shares $members $scan_chains] {
@@ -240,3 +234,38 @@ if {$::env(FLOW_TOP) eq "wfst_lane"} {
   }
 }
 puts "Scan chains: $scan_chains stitched, $latches lockup latches"
+
+# Repair and legalization move flops after the stitch. Where two flops of a
+# chain then lie further apart than the limit, a latch goes between them.
+proc split_long_stitches {limit} {
+  global block dbu
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set scan_in [$inst findITerm SI]
+    set net [$scan_in getNet]
+    set driver ""
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set source ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+      }
+      if {$source eq "" || ![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+        set driver $source
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+    if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) <= $limit} continue
+    set data [$scan_in getNet]
+    $scan_in disconnect
+    set out [lockup_latch scan_lockup_split_$split $data [[$driver findITerm CLK] getNet] \
+      [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+    $scan_in connect $out
+    incr split
+  }
+  return $split
+}

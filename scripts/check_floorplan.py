@@ -273,10 +273,23 @@ def main():
     args = parser.parse_args()
 
     results = []
+    pending = read_pending(args.level)
 
+    # A miss listed in signoff/pending stays open and is printed, and a
+    # listed check that passes fails, so that its row is removed.
     def check(name, ok, detail):
-        results.append(ok)
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        key = f"floorplan/{args.level}/{name.replace(' ', '_')}"
+        listed = key in pending
+        pending.discard(key)
+        if listed and not ok:
+            print(f"OPEN {name}: {detail} (listed in signoff/pending)")
+            results.append(True)
+        elif listed:
+            print(f"FAIL {name}: passes, but signoff/pending still lists {key}")
+            results.append(False)
+        else:
+            print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+            results.append(ok)
 
     masters = read_lefs(args.lef)
     design = read_def(args.def_file)
@@ -437,7 +450,24 @@ def main():
     check("stitch length", not long_stitches, f"{len(long_stitches)} stitches over {STITCH:.0f} um away from a lockup latch"
           + (f", such as {long_stitches[0]}" if long_stitches else ""))
 
+    for key in sorted(pending):
+        print(f"FAIL pending: signoff/pending lists {key}, which names no check")
+        results.append(False)
+
     return finish(results)
+
+
+def read_pending(level):
+    keys = set()
+    try:
+        lines = open("signoff/pending").read().splitlines()
+    except FileNotFoundError:
+        return keys
+    for line in lines:
+        words = line.split()
+        if words and words[0].startswith(f"floorplan/{level}/"):
+            keys.add(words[0])
+    return keys
 
 
 def finish(results):

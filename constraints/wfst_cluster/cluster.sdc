@@ -1,4 +1,4 @@
-# Cluster constraints shared by the four modes; the mode file sets mode
+# Cluster constraints shared by the modes, each of whose files sets mode
 
 source /opt/signoff/sdc.tcl
 
@@ -27,29 +27,36 @@ set_timing_derate -late 1.05
 # mode holds
 # scan_en and the test-control register are static in each mode. The
 # register's bits leave the TAP through named buffers, held at their outputs.
-# The layout's own mode leaves all three free, so that repair sees the scan
-# and memory test paths at speed too, and times the resets as in func.
+# The layout's own mode leaves scan_en free, so that repair sees the scan
+# paths at speed too. It keeps the register's bits as in func: the memory
+# test paths lie inside the lanes, whose own layout times them.
 switch $mode {
   func    { set holds {0 0 0} }
   shift   { set holds {1 0 1} }
   capture { set holds {0 0 1} }
   bist    { set holds {0 1 0} }
-  flow    { set holds {} }
+  flow    { set holds {{} 0 0} }
 }
-set reset_bypass 0
-if {[llength $holds]} {
-  lassign $holds scan_enable bist_mode reset_bypass
-  # static test controls of the mode
+lassign $holds scan_enable bist_mode reset_bypass
+# static test controls of the mode
+if {$scan_enable ne ""} {
   set_case_analysis $scan_enable [get_ports scan_en]
-  set_case_analysis $bist_mode [get_pins u_test.u_hold_bist_mode/Y]
-  set_case_analysis $reset_bypass [get_pins u_test.u_hold_reset_bypass/Y]
 }
+set_case_analysis $bist_mode [get_pins u_test.u_hold_bist_mode/Y]
+set_case_analysis $reset_bypass [get_pins u_test.u_hold_reset_bypass/Y]
 
 # drive and load at the boundary
 if {![info exists ::env(FLOW_ABSTRACT)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 4 [get_ports {axi_* score_*} -filter "direction == output"]
+# The fabric and score loads of 4 fF hold in the at-speed modes. In shift
+# these ports see the tester's 10 fF like every other.
+if {$mode eq "shift"} {
+  set fabric_load 10
+} else {
+  set fabric_load 4
+}
+set_load $fabric_load [get_ports {axi_* score_*} -filter "direction == output"]
 set_load 10 [get_ports {reg_* tdo scan_out*} -filter "direction == output"]
 
 # core_clk: fabric, score stream and scan

@@ -1,4 +1,4 @@
-# Lane constraints shared by the four modes; the mode file sets mode and core_period
+# Lane constraints shared by the modes, each of whose files sets mode and core_period
 
 source /opt/signoff/sdc.tcl
 

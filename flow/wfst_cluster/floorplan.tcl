@@ -1,4 +1,4 @@
-# Cluster floorplan: two rows of four lanes over the top's strip, pins on the south and west edges
+# Cluster floorplan: lanes, strip and pins
 
 source flow/load.tcl
 source flow/wfst_cluster/level.tcl

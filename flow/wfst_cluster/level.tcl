@@ -10,8 +10,8 @@ set scan_chains 64
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# The platform leaves M8 and M9 without resistance; these are the extraction
-# rules' values, which the grid's drop needs.
+# The platform leaves M8 and M9 without resistance, which the grid's drop
+# needs, so they take the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 

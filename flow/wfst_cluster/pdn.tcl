@@ -1,5 +1,4 @@
-# Cluster power grid: rails and M5/M6 straps for the top's own cells, M7 over
-# everything, and M8/M9 from the bumps
+# Cluster power grid, from the bumps on M9 down to the lanes and the top's cells
 
 source flow/load.tcl
 source flow/wfst_cluster/level.tcl

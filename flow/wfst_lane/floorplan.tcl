@@ -55,7 +55,8 @@ set escape_channel 3.5
 set south_strip 12.0
 set pin_track_pitch 0.048
 set queue [dict create]
-foreach inst [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} [$block getInsts]] {
+foreach name [lsort -dictionary [lmap inst [$block getInsts] { $inst getName }]] {
+  set inst [$block findInst $name]
   if {[[$inst getMaster] isBlock]} {
     dict lappend queue [[$inst getMaster] getName] $inst
   }
@@ -100,13 +101,6 @@ foreach column $macro_columns {
 dict for {name insts} $queue {
   if {[llength $insts]} {
     error "[llength $insts] instances of $name have no place in the macro columns"
-  }
-}
-
-# Macros keep a halo free of cells, and the escape channels keep no rows.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus FIRM
   }
 }
 
