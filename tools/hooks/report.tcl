@@ -1,2 +1,2 @@
-# The run ends on unclocked or untimed ends; slack and limits are read from the reports.
+# The run ends on unclocked or untimed ends alone, since the reports carry slack and limits.
 check_run {clocked timed}
