@@ -227,8 +227,10 @@ module lane_spill
     if (state_q == RECORD_PUSH) begin
       push_beat = record;
     end
-    if (kept_q) begin
-      push_beat[kept_index_q[1:0] * TOKEN_W +: TOKEN_W] = {kept_entry_q[63:48], relative, kept_entry_q[23:0]};
+    for (int slot = 0; slot < 4; slot++) begin
+      if (kept_q && kept_index_q[1:0] == 2'(slot)) begin
+        push_beat[slot * TOKEN_W +: TOKEN_W] = {kept_entry_q[63:48], relative, kept_entry_q[23:0]};
+      end
     end
   end
 
