@@ -324,6 +324,45 @@ module cluster_sched
     end
   end
 
+  // The column sums travel one more register towards their half, so that
+  // the half's adders do not also carry the wire along the strip.
+  logic [COLUMNS-1:0][1:0]  carry_done;
+  logic [COLUMNS-1:0][1:0]  carry_frames;
+  logic [COLUMNS-1:0][1:0]  carry_empty;
+  logic [COLUMNS-1:0][16:0] carry_arcs;
+  logic [COLUMNS-1:0][16:0] carry_hit_arcs;
+  logic [COLUMNS-1:0][16:0] carry_hit_cycles;
+  logic [COLUMNS-1:0][16:0] carry_frame_cycles;
+  logic [COLUMNS-1:0][16:0] carry_misses;
+  logic [COLUMNS-1:0][10:0] carry_evictions;
+  logic [COLUMNS-1:0][3:0]  carry_errors;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      carry_done <= '0;
+      carry_frames <= '0;
+      carry_empty <= '0;
+      carry_arcs <= '0;
+      carry_hit_arcs <= '0;
+      carry_hit_cycles <= '0;
+      carry_frame_cycles <= '0;
+      carry_misses <= '0;
+      carry_evictions <= '0;
+      carry_errors <= '0;
+    end else begin
+      carry_done <= column_done;
+      carry_frames <= column_frames;
+      carry_empty <= column_empty;
+      carry_arcs <= column_arcs;
+      carry_hit_arcs <= column_hit_arcs;
+      carry_hit_cycles <= column_hit_cycles;
+      carry_frame_cycles <= column_frame_cycles;
+      carry_misses <= column_misses;
+      carry_evictions <= column_evictions;
+      carry_errors <= column_errors;
+    end
+  end
+
   // half sums
   logic [1:0][3:0]  half_done;
   logic [1:0][2:0]  half_frames;
@@ -353,17 +392,55 @@ module cluster_sched
         half_evictions[half] <= 12'd0;
         half_errors[half] <= 4'd0;
       end else begin
-        half_done[half] <= {column_done[B], column_done[A]};
-        half_frames[half] <= 3'(column_frames[A]) + 3'(column_frames[B]);
-        half_empty[half] <= 3'(column_empty[A]) + 3'(column_empty[B]);
-        half_arcs[half] <= 18'(column_arcs[A]) + 18'(column_arcs[B]);
-        half_hit_arcs[half] <= 18'(column_hit_arcs[A]) + 18'(column_hit_arcs[B]);
-        half_hit_cycles[half] <= 18'(column_hit_cycles[A]) + 18'(column_hit_cycles[B]);
-        half_frame_cycles[half] <= 18'(column_frame_cycles[A]) + 18'(column_frame_cycles[B]);
-        half_misses[half] <= 18'(column_misses[A]) + 18'(column_misses[B]);
-        half_evictions[half] <= 12'(column_evictions[A]) + 12'(column_evictions[B]);
-        half_errors[half] <= column_errors[A] | column_errors[B];
+        half_done[half] <= {carry_done[B], carry_done[A]};
+        half_frames[half] <= 3'(carry_frames[A]) + 3'(carry_frames[B]);
+        half_empty[half] <= 3'(carry_empty[A]) + 3'(carry_empty[B]);
+        half_arcs[half] <= 18'(carry_arcs[A]) + 18'(carry_arcs[B]);
+        half_hit_arcs[half] <= 18'(carry_hit_arcs[A]) + 18'(carry_hit_arcs[B]);
+        half_hit_cycles[half] <= 18'(carry_hit_cycles[A]) + 18'(carry_hit_cycles[B]);
+        half_frame_cycles[half] <= 18'(carry_frame_cycles[A]) + 18'(carry_frame_cycles[B]);
+        half_misses[half] <= 18'(carry_misses[A]) + 18'(carry_misses[B]);
+        half_evictions[half] <= 12'(carry_evictions[A]) + 12'(carry_evictions[B]);
+        half_errors[half] <= carry_errors[A] | carry_errors[B];
       end
+    end
+  end
+
+  // and the half sums one more towards the root
+  logic [1:0][3:0]  trunk_done;
+  logic [1:0][2:0]  trunk_frames;
+  logic [1:0][2:0]  trunk_empty;
+  logic [1:0][17:0] trunk_arcs;
+  logic [1:0][17:0] trunk_hit_arcs;
+  logic [1:0][17:0] trunk_hit_cycles;
+  logic [1:0][17:0] trunk_frame_cycles;
+  logic [1:0][17:0] trunk_misses;
+  logic [1:0][11:0] trunk_evictions;
+  logic [1:0][3:0]  trunk_errors;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      trunk_done <= '0;
+      trunk_frames <= '0;
+      trunk_empty <= '0;
+      trunk_arcs <= '0;
+      trunk_hit_arcs <= '0;
+      trunk_hit_cycles <= '0;
+      trunk_frame_cycles <= '0;
+      trunk_misses <= '0;
+      trunk_evictions <= '0;
+      trunk_errors <= '0;
+    end else begin
+      trunk_done <= half_done;
+      trunk_frames <= half_frames;
+      trunk_empty <= half_empty;
+      trunk_arcs <= half_arcs;
+      trunk_hit_arcs <= half_hit_arcs;
+      trunk_hit_cycles <= half_hit_cycles;
+      trunk_frame_cycles <= half_frame_cycles;
+      trunk_misses <= half_misses;
+      trunk_evictions <= half_evictions;
+      trunk_errors <= half_errors;
     end
   end
 
@@ -380,15 +457,15 @@ module cluster_sched
       add_evictions <= 13'd0;
       add_errors <= 4'd0;
     end else begin
-      add_frames <= 4'(half_frames[0]) + 4'(half_frames[1]);
-      add_empty <= 4'(half_empty[0]) + 4'(half_empty[1]);
-      add_arcs <= 19'(half_arcs[0]) + 19'(half_arcs[1]);
-      add_hit_arcs <= 19'(half_hit_arcs[0]) + 19'(half_hit_arcs[1]);
-      add_hit_cycles <= 19'(half_hit_cycles[0]) + 19'(half_hit_cycles[1]);
-      add_frame_cycles <= 19'(half_frame_cycles[0]) + 19'(half_frame_cycles[1]);
-      add_misses <= 19'(half_misses[0]) + 19'(half_misses[1]);
-      add_evictions <= 13'(half_evictions[0]) + 13'(half_evictions[1]);
-      add_errors <= half_errors[0] | half_errors[1];
+      add_frames <= 4'(trunk_frames[0]) + 4'(trunk_frames[1]);
+      add_empty <= 4'(trunk_empty[0]) + 4'(trunk_empty[1]);
+      add_arcs <= 19'(trunk_arcs[0]) + 19'(trunk_arcs[1]);
+      add_hit_arcs <= 19'(trunk_hit_arcs[0]) + 19'(trunk_hit_arcs[1]);
+      add_hit_cycles <= 19'(trunk_hit_cycles[0]) + 19'(trunk_hit_cycles[1]);
+      add_frame_cycles <= 19'(trunk_frame_cycles[0]) + 19'(trunk_frame_cycles[1]);
+      add_misses <= 19'(trunk_misses[0]) + 19'(trunk_misses[1]);
+      add_evictions <= 13'(trunk_evictions[0]) + 13'(trunk_evictions[1]);
+      add_errors <= trunk_errors[0] | trunk_errors[1];
     end
   end
 
@@ -401,7 +478,7 @@ module cluster_sched
       if (!core_rst_n) begin
         root_done[lane] <= 1'b0;
       end else begin
-        root_done[lane] <= half_done[COLUMN / 2][2 * (COLUMN % 2) + ROW];
+        root_done[lane] <= trunk_done[COLUMN / 2][2 * (COLUMN % 2) + ROW];
       end
     end
   end
