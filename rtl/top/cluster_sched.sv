@@ -286,15 +286,46 @@ module cluster_sched
         errors_q <= done_errors[LANE];
       end
 
-      assign valid[row] = valid_q;
-      assign hit[row] = valid_q && hit_q;
-      assign empty[row] = valid_q && empty_q;
-      assign arcs[row] = arcs_q;
-      assign decode_cycles[row] = decode_cycles_q;
-      assign frame_cycles[row] = frame_cycles_q;
-      assign misses[row] = misses_q;
-      assign evictions[row] = evictions_q;
-      assign errors[row] = valid_q ? errors_q : 4'd0;
+      // A second register lets the upper lane's report cross the channel
+      // before it meets the column's adders.
+      logic               valid_r;
+      logic               empty_r;
+      logic               hit_r;
+      logic [15:0]        arcs_r;
+      logic [15:0]        decode_cycles_r;
+      logic [15:0]        frame_cycles_r;
+      logic [15:0]        misses_r;
+      logic [COUNT_W-1:0] evictions_r;
+      logic [3:0]         errors_r;
+
+      always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+          valid_r <= 1'b0;
+        end else begin
+          valid_r <= valid_q;
+        end
+      end
+
+      always_ff @(posedge core_clk) begin
+        empty_r <= empty_q;
+        hit_r <= hit_q;
+        arcs_r <= arcs_q;
+        decode_cycles_r <= decode_cycles_q;
+        frame_cycles_r <= frame_cycles_q;
+        misses_r <= misses_q;
+        evictions_r <= evictions_q;
+        errors_r <= errors_q;
+      end
+
+      assign valid[row] = valid_r;
+      assign hit[row] = valid_r && hit_r;
+      assign empty[row] = valid_r && empty_r;
+      assign arcs[row] = arcs_r;
+      assign decode_cycles[row] = decode_cycles_r;
+      assign frame_cycles[row] = frame_cycles_r;
+      assign misses[row] = misses_r;
+      assign evictions[row] = evictions_r;
+      assign errors[row] = valid_r ? errors_r : 4'd0;
     end
 
     always_ff @(posedge core_clk) begin
@@ -363,6 +394,44 @@ module cluster_sched
     end
   end
 
+  // and once more, so that the wire along the strip has a cycle of its own
+  logic [COLUMNS-1:0][1:0]  relay_done;
+  logic [COLUMNS-1:0][1:0]  relay_frames;
+  logic [COLUMNS-1:0][1:0]  relay_empty;
+  logic [COLUMNS-1:0][16:0] relay_arcs;
+  logic [COLUMNS-1:0][16:0] relay_hit_arcs;
+  logic [COLUMNS-1:0][16:0] relay_hit_cycles;
+  logic [COLUMNS-1:0][16:0] relay_frame_cycles;
+  logic [COLUMNS-1:0][16:0] relay_misses;
+  logic [COLUMNS-1:0][10:0] relay_evictions;
+  logic [COLUMNS-1:0][3:0]  relay_errors;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      relay_done <= '0;
+      relay_frames <= '0;
+      relay_empty <= '0;
+      relay_arcs <= '0;
+      relay_hit_arcs <= '0;
+      relay_hit_cycles <= '0;
+      relay_frame_cycles <= '0;
+      relay_misses <= '0;
+      relay_evictions <= '0;
+      relay_errors <= '0;
+    end else begin
+      relay_done <= carry_done;
+      relay_frames <= carry_frames;
+      relay_empty <= carry_empty;
+      relay_arcs <= carry_arcs;
+      relay_hit_arcs <= carry_hit_arcs;
+      relay_hit_cycles <= carry_hit_cycles;
+      relay_frame_cycles <= carry_frame_cycles;
+      relay_misses <= carry_misses;
+      relay_evictions <= carry_evictions;
+      relay_errors <= carry_errors;
+    end
+  end
+
   // half sums
   logic [1:0][3:0]  half_done;
   logic [1:0][2:0]  half_frames;
@@ -392,16 +461,16 @@ module cluster_sched
         half_evictions[half] <= 12'd0;
         half_errors[half] <= 4'd0;
       end else begin
-        half_done[half] <= {carry_done[B], carry_done[A]};
-        half_frames[half] <= 3'(carry_frames[A]) + 3'(carry_frames[B]);
-        half_empty[half] <= 3'(carry_empty[A]) + 3'(carry_empty[B]);
-        half_arcs[half] <= 18'(carry_arcs[A]) + 18'(carry_arcs[B]);
-        half_hit_arcs[half] <= 18'(carry_hit_arcs[A]) + 18'(carry_hit_arcs[B]);
-        half_hit_cycles[half] <= 18'(carry_hit_cycles[A]) + 18'(carry_hit_cycles[B]);
-        half_frame_cycles[half] <= 18'(carry_frame_cycles[A]) + 18'(carry_frame_cycles[B]);
-        half_misses[half] <= 18'(carry_misses[A]) + 18'(carry_misses[B]);
-        half_evictions[half] <= 12'(carry_evictions[A]) + 12'(carry_evictions[B]);
-        half_errors[half] <= carry_errors[A] | carry_errors[B];
+        half_done[half] <= {relay_done[B], relay_done[A]};
+        half_frames[half] <= 3'(relay_frames[A]) + 3'(relay_frames[B]);
+        half_empty[half] <= 3'(relay_empty[A]) + 3'(relay_empty[B]);
+        half_arcs[half] <= 18'(relay_arcs[A]) + 18'(relay_arcs[B]);
+        half_hit_arcs[half] <= 18'(relay_hit_arcs[A]) + 18'(relay_hit_arcs[B]);
+        half_hit_cycles[half] <= 18'(relay_hit_cycles[A]) + 18'(relay_hit_cycles[B]);
+        half_frame_cycles[half] <= 18'(relay_frame_cycles[A]) + 18'(relay_frame_cycles[B]);
+        half_misses[half] <= 18'(relay_misses[A]) + 18'(relay_misses[B]);
+        half_evictions[half] <= 12'(relay_evictions[A]) + 12'(relay_evictions[B]);
+        half_errors[half] <= relay_errors[A] | relay_errors[B];
       end
     end
   end
