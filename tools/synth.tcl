@@ -34,6 +34,10 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Paths get 5% on top of the layout's own derate, which leaves room for the
+# long wires of the strip that the estimate of the layout does not see.
+set_layout_estimate -figures {derate 0.05}
+
 synthesize -effort high
 write_netlist $out/synth.v
 
