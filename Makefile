@@ -24,7 +24,7 @@ endif
 # The top is synthesized with the lane as a black box.
 CLUSTER_SYNTH_RTL = $(filter-out $(filter-out rtl/lane/wfst_lane.sv,$(filter rtl/lane/%,$(CLUSTER_RTL))),$(CLUSTER_RTL))
 
-.PHONY: all ci clean reports pictures check-floorplan early $(LEVELS) FORCE
+.PHONY: all ci clean reports pictures check-floorplan early function $(LEVELS) FORCE
 all: $(LEVELS)
 wfst_lane: build/wfst_lane/5_place.odb
 wfst_cluster: build/wfst_cluster/5_place.odb
@@ -158,4 +158,12 @@ early: build/wfst_lane/5_place.def build/wfst_cluster/5_place.def
 	signoff run signoff/wfst_lane.toml --early build/wfst_lane/5_place.def
 	signoff run signoff/wfst_cluster.toml --early build/wfst_cluster/5_place.def
 
-ci: all reports check-floorplan early
+# sign-off's function checks of each level: the lock, the design, every
+# bench run on the RTL, and the mutants
+function: $(foreach level,$(LEVELS),build/signoff-function/$(level).done)
+build/signoff-function/%.done: FORCE
+	@mkdir -p $(@D)
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff-function/$*
+	@touch $@
+
+ci: function all reports check-floorplan early
