@@ -1,0 +1,108 @@
+Runs
+====
+
+Slack figures are the worst at the slow corner over func, capture and bist.
+Hold, overflow and DRC are not measured before clock trees and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-1
+     - bdb4686
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lane 19,411
+     - Cell counts and the choice of ARC_LANES
+   * - place-1
+     - before bdb4686
+     - lane / cluster
+     - placement
+     - -14.6 / -36.9
+     - -293 / -42
+     - not run
+     - not run
+     - not run
+     -
+     - Placement of both levels at 1.1 GHz
+   * - place-2
+     - d6c049b
+     - lane / cluster
+     - placement
+     - +51.5 / -268.2
+     - 0 / -4,334
+     - not run
+     - not run
+     - not run
+     -
+     - Placement of both levels at 1.1 GHz
+   * - place-3
+     - 1fcd917
+     - lane / cluster
+     - placement
+     - +49.0 / -238.3
+     - 0 / -24,007
+     - not run
+     - not run
+     - not run
+     - lane 9,959
+     - Placement of both levels at 1.1 GHz
+   * - place-4
+     - 953efe3
+     - lane / cluster
+     - placement
+     - +3.3 / -85.3
+     - 0 / -207
+     - not run
+     - not run
+     - not run
+     -
+     - Placement of both levels at 1.1 GHz
+   * - place-5
+     - 71c429e
+     - lane / cluster
+     - placement
+     - +3.3 / -63.5
+     - 0 / -64
+     - not run
+     - not run
+     - not run
+     -
+     - Placement of both levels at 1.1 GHz
+   * - bench-1
+     - 90a6ae2
+     - cluster
+     - bench on RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Testbench and mutants on the RTL
+   * - bench-2
+     - e379d64
+     - both
+     - bench on RTL, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Testbench and mutants on the RTL
