@@ -171,8 +171,10 @@ marked planned.
        a cycle, since 32 tokens in flight would need 32 free entries in every
        bank.
      - serious
-     - The destination is hashed as soon as it is known (cycle 3), and
-       entries are reserved only in the addressed banks. Lines already
-       fetched wait in a small buffer, whose flops are counted in the area.
-     - bench run ``workload`` (``FIGURE arcs_per_cycle`` at least 3.8),
-       bench run ``hazards`` (all arcs passing, no token lost)
+     - The destination's bank is computed as soon as the line is known
+       (cycle 2), and entries are reserved only in the addressed banks. Lines
+       already fetched wait in a five-line buffer, and the bank queues hold
+       twelve tokens, all counted in the area.
+     - bench run ``workload`` (``FIGURE arcs_per_cycle``: 2.99 against the
+       goal of 3.8, still open and listed), bench run ``hazards`` (all arcs
+       passing, no token lost)
