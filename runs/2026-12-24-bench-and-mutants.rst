@@ -89,7 +89,8 @@ after a restart (``lane_bist``), the round-robin turn of a write merge
 (``arbiter_rr2``), the even-bit compare of one tag macro's test
 (``sram_test_compare``), the side selection in ``lane_ctrl`` and one beam
 histogram bit in ``lane_beam``. That run used the scheduler before its done
-sums gained two registers.
+sums gained their extra registers. A run of ``.ci/run`` on a clean clone at
+44caa40 gave the same counts and the same six survivors.
 
 The lane's own mutant check (its bench is the cluster's, with the lane tested
 where it stands) passed at e379d64, with four survivors: the fill-done flag of
