@@ -83,7 +83,7 @@ collision counts after a 42 fF wire:
    8 x FAx1 carry                  698.7
    u_sched.half_evictions[23]/D    884.9   required 821.4   slack -63.5
 
-It misses the -45 ps bar by 18.5 ps. The next step is a faster adder at
+It misses the -45 ps bar by 18.5 ps. A run of ``.ci/run`` on a clean clone at 44caa40 gave the same figures at both levels. The next step is a faster adder at
 synthesis or moving the half registers beside their columns. The lane's worst
 path in bist (+3.3 ps) is the memory test's compare.
 

@@ -82,7 +82,7 @@ Hold, overflow and DRC are not measured before clock trees and routing.
      - not run
      - not run
      - not run
-     -
+     - lane 9,584 (cells with scan flops)
      - Placement of both levels at 1.1 GHz
    * - bench-1
      - 90a6ae2
