@@ -5,11 +5,14 @@
 # named in tools/.
 
 THREADS ?= 8
+.DEFAULT_GOAL := all
 export THREADS
 SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/asap7.mk
+# checks and simulations beside the flow, one fragment each
+include $(wildcard mk/*.mk tools/eqcheck.mk)
 
 LEVELS := wfst_lane wfst_cluster
 MODES := func shift capture bist
