@@ -7,3 +7,6 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # outputs that are constant until the scan chains are stitched have no arcs
 # (STA-9716), and each lane's index pins are tied at the top (STA-3793).
 LAYOUT = laypnr --no-guess --allow STA-9716,STA-3793 -exit -no_splash -threads $(THREADS)
+
+# the simulator, for the gate-level runs
+SIMULATE = poppy
