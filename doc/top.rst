@@ -274,8 +274,8 @@ adds its own pin registers.
      - 2
      - port register, column register
    * - done report, lane to counters
-     - 4
-     - column, column sum, half sum, root sum
+     - 8
+     - column, channel, column sum, two strip registers, half sum (split carry), trunk, root sum
    * - configuration, register to lane
      - 1
      - column copy

@@ -231,6 +231,34 @@ module cluster_sched
     endcase
   endfunction
 
+  // The half adds its two columns in two independent 9-bit parts and keeps
+  // the low part's carry, which the trunk register adds a cycle later. A
+  // whole 17-bit carry chain after the wire along the strip missed the clock.
+  function automatic logic [18:0] split_sum(input logic [16:0] a, input logic [16:0] b);
+    logic [9:0] low;
+    logic [8:0] high;
+    low = 10'(a[8:0]) + 10'(b[8:0]);
+    high = 9'(a[16:9]) + 9'(b[16:9]);
+    split_sum = {low[9], high, low[8:0]};
+  endfunction
+
+  function automatic logic [17:0] join_sum(input logic [18:0] split);
+    join_sum = {split[17:9] + 9'(split[18]), split[8:0]};
+  endfunction
+
+  // the same for the 11-bit collision counts, in 6-bit and 5-bit parts
+  function automatic logic [12:0] split_sum_short(input logic [10:0] a, input logic [10:0] b);
+    logic [6:0] low;
+    logic [5:0] high;
+    low = 7'(a[5:0]) + 7'(b[5:0]);
+    high = 6'(a[10:6]) + 6'(b[10:6]);
+    split_sum_short = {low[6], high, low[5:0]};
+  endfunction
+
+  function automatic logic [11:0] join_sum_short(input logic [12:0] split);
+    join_sum_short = {split[11:6] + 6'(split[12]), split[5:0]};
+  endfunction
+
   logic [COLUMNS-1:0][1:0]  column_done;
   logic [COLUMNS-1:0][1:0]  column_frames;
   logic [COLUMNS-1:0][1:0]  column_empty;
@@ -436,12 +464,12 @@ module cluster_sched
   logic [1:0][3:0]  half_done;
   logic [1:0][2:0]  half_frames;
   logic [1:0][2:0]  half_empty;
-  logic [1:0][17:0] half_arcs;
-  logic [1:0][17:0] half_hit_arcs;
-  logic [1:0][17:0] half_hit_cycles;
-  logic [1:0][17:0] half_frame_cycles;
-  logic [1:0][17:0] half_misses;
-  logic [1:0][11:0] half_evictions;
+  logic [1:0][18:0] half_arcs;
+  logic [1:0][18:0] half_hit_arcs;
+  logic [1:0][18:0] half_hit_cycles;
+  logic [1:0][18:0] half_frame_cycles;
+  logic [1:0][18:0] half_misses;
+  logic [1:0][12:0] half_evictions;
   logic [1:0][3:0]  half_errors;
 
   for (genvar half = 0; half < 2; half++) begin : g_half_sum
@@ -453,23 +481,23 @@ module cluster_sched
         half_done[half] <= 4'd0;
         half_frames[half] <= 3'd0;
         half_empty[half] <= 3'd0;
-        half_arcs[half] <= 18'd0;
-        half_hit_arcs[half] <= 18'd0;
-        half_hit_cycles[half] <= 18'd0;
-        half_frame_cycles[half] <= 18'd0;
-        half_misses[half] <= 18'd0;
-        half_evictions[half] <= 12'd0;
+        half_arcs[half] <= 19'd0;
+        half_hit_arcs[half] <= 19'd0;
+        half_hit_cycles[half] <= 19'd0;
+        half_frame_cycles[half] <= 19'd0;
+        half_misses[half] <= 19'd0;
+        half_evictions[half] <= 13'd0;
         half_errors[half] <= 4'd0;
       end else begin
         half_done[half] <= {relay_done[B], relay_done[A]};
         half_frames[half] <= 3'(relay_frames[A]) + 3'(relay_frames[B]);
         half_empty[half] <= 3'(relay_empty[A]) + 3'(relay_empty[B]);
-        half_arcs[half] <= 18'(relay_arcs[A]) + 18'(relay_arcs[B]);
-        half_hit_arcs[half] <= 18'(relay_hit_arcs[A]) + 18'(relay_hit_arcs[B]);
-        half_hit_cycles[half] <= 18'(relay_hit_cycles[A]) + 18'(relay_hit_cycles[B]);
-        half_frame_cycles[half] <= 18'(relay_frame_cycles[A]) + 18'(relay_frame_cycles[B]);
-        half_misses[half] <= 18'(relay_misses[A]) + 18'(relay_misses[B]);
-        half_evictions[half] <= 12'(relay_evictions[A]) + 12'(relay_evictions[B]);
+        half_arcs[half] <= split_sum(relay_arcs[A], relay_arcs[B]);
+        half_hit_arcs[half] <= split_sum(relay_hit_arcs[A], relay_hit_arcs[B]);
+        half_hit_cycles[half] <= split_sum(relay_hit_cycles[A], relay_hit_cycles[B]);
+        half_frame_cycles[half] <= split_sum(relay_frame_cycles[A], relay_frame_cycles[B]);
+        half_misses[half] <= split_sum(relay_misses[A], relay_misses[B]);
+        half_evictions[half] <= split_sum_short(relay_evictions[A], relay_evictions[B]);
         half_errors[half] <= relay_errors[A] | relay_errors[B];
       end
     end
@@ -503,12 +531,18 @@ module cluster_sched
       trunk_done <= half_done;
       trunk_frames <= half_frames;
       trunk_empty <= half_empty;
-      trunk_arcs <= half_arcs;
-      trunk_hit_arcs <= half_hit_arcs;
-      trunk_hit_cycles <= half_hit_cycles;
-      trunk_frame_cycles <= half_frame_cycles;
-      trunk_misses <= half_misses;
-      trunk_evictions <= half_evictions;
+      trunk_arcs[0] <= join_sum(half_arcs[0]);
+      trunk_arcs[1] <= join_sum(half_arcs[1]);
+      trunk_hit_arcs[0] <= join_sum(half_hit_arcs[0]);
+      trunk_hit_arcs[1] <= join_sum(half_hit_arcs[1]);
+      trunk_hit_cycles[0] <= join_sum(half_hit_cycles[0]);
+      trunk_hit_cycles[1] <= join_sum(half_hit_cycles[1]);
+      trunk_frame_cycles[0] <= join_sum(half_frame_cycles[0]);
+      trunk_frame_cycles[1] <= join_sum(half_frame_cycles[1]);
+      trunk_misses[0] <= join_sum(half_misses[0]);
+      trunk_misses[1] <= join_sum(half_misses[1]);
+      trunk_evictions[0] <= join_sum_short(half_evictions[0]);
+      trunk_evictions[1] <= join_sum_short(half_evictions[1]);
       trunk_errors <= half_errors;
     end
   end
