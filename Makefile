@@ -27,10 +27,11 @@ endif
 # The top is synthesized with the lane as a black box.
 CLUSTER_SYNTH_RTL = $(filter-out $(filter-out rtl/lane/wfst_lane.sv,$(filter rtl/lane/%,$(CLUSTER_RTL))),$(CLUSTER_RTL))
 
-.PHONY: all ci clean reports pictures check-floorplan early function $(LEVELS) FORCE
+.PHONY: all ci clean reports pictures check-floorplan early function placed $(LEVELS) FORCE
 all: $(LEVELS)
-wfst_lane: build/wfst_lane/5_place.odb
-wfst_cluster: build/wfst_cluster/5_place.odb
+wfst_lane: build/wfst_lane/final.gds
+wfst_cluster: build/wfst_cluster/final.gds
+placed: build/wfst_lane/5_place.odb build/wfst_cluster/5_place.odb
 
 # A stamp changes only when the content of the files before it changes, so
 # a stage that depends on it reruns on a real edit and not on a new date.
@@ -49,6 +50,8 @@ endef
 # views of each level
 wfst_lane_LEFS = $(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS)
 wfst_lane_LIBS = $(SLOW_LIBS) $(LANE_MACRO_LIBS)
+wfst_lane_FAST_LIBS = $(FAST_LIBS) $(LANE_MACRO_FAST_LIBS)
+wfst_lane_GDS =
 wfst_lane_MACRO_LIBS = $(LANE_MACRO_LIBS)
 wfst_lane_BLACKBOXES =
 wfst_lane_SYNTH_RTL = $(LANE_RTL)
@@ -56,6 +59,8 @@ LANE_CORNERS := slow typical fast
 LANE_ABSTRACT := build/wfst_lane/wfst_lane.lef $(foreach corner,$(LANE_CORNERS),build/wfst_lane/wfst_lane_$(corner).lib)
 wfst_cluster_LEFS = $(TECH_LEF) $(CELL_LEFS) build/wfst_lane/wfst_lane.lef
 wfst_cluster_LIBS = $(SLOW_LIBS) build/wfst_lane/wfst_lane_slow.lib
+wfst_cluster_FAST_LIBS = $(FAST_LIBS) build/wfst_lane/wfst_lane_fast.lib
+wfst_cluster_GDS = build/wfst_lane/final.gds
 wfst_cluster_MACRO_LIBS = build/wfst_lane/wfst_lane_slow.lib
 wfst_cluster_BLACKBOXES = wfst_lane
 wfst_cluster_SYNTH_RTL = $(CLUSTER_SYNTH_RTL)
@@ -79,12 +84,13 @@ $(eval $(call synth_rules,wfst_cluster,design.json,$(LANE_ABSTRACT)))
 
 # physical stages: floorplan, taps and scan flops, power grid, placement
 # $(1) level, $(2) stage, $(3) its input netlist or database, $(4) its script, then further inputs
+# $(5) further settings of the stage's environment
 define stage_rules
 build/$(1)/$(2).inputs: $(3) $(4) $(FLOW_COMMON) $(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).inputs
-	$$(call run_step,$$(call flow_env,$(1),$(3)) FLOW_OUT=build/$(1)/$(2) $$(LAYOUT) $(firstword $(4)),build/$(1)/$(2))
+	$$(call run_step,$$(call flow_env,$(1),$(3)) $(5) FLOW_OUT=build/$(1)/$(2) $$(LAYOUT) $(firstword $(4)),build/$(1)/$(2))
 endef
 
 flow_env = FLOW_TOP=$(1) FLOW_LEFS="$($(1)_LEFS)" FLOW_LIBS="$($(1)_LIBS)" \
@@ -97,23 +103,41 @@ $(eval $(call stage_rules,$(1),2_floorplan,build/$(1)/1_synth.v,flow/$(1)/floorp
 $(eval $(call stage_rules,$(1),3_taps,build/$(1)/2_floorplan.odb,flow/taps.tcl flow/$(1)/level.tcl))
 $(eval $(call stage_rules,$(1),4_pdn,build/$(1)/3_taps.odb,flow/$(1)/pdn.tcl flow/$(1)/level.tcl))
 $(eval $(call stage_rules,$(1),5_place,build/$(1)/4_pdn.odb,flow/place.tcl flow/$(1)/level.tcl flow/scan_stitch.tcl))
+$(eval $(call stage_rules,$(1),6_cts,build/$(1)/5_place.odb,flow/cts.tcl flow/$(1)/level.tcl $$($(1)_FAST_LIBS),$$(call corners_env,$(1))))
+$(eval $(call stage_rules,$(1),7_grt,build/$(1)/6_cts.odb,flow/grt.tcl flow/$(1)/level.tcl,$$(call corners_env,$(1)) FLOW_CLOCKS_BUILT=1))
+$(eval $(call stage_rules,$(1),8_route,build/$(1)/7_grt.odb,flow/route.tcl flow/$(1)/level.tcl,$$(call corners_env,$(1)) FLOW_CLOCKS_BUILT=1))
+$(eval $(call stage_rules,$(1),final,build/$(1)/8_route.odb,flow/final.tcl flow/$(1)/level.tcl,$$(call corners_env,$(1)) FLOW_CLOCKS_BUILT=1))
 endef
+
+# From the clock tree on, each stage times setup at the slow corner and hold
+# at the fast one.
+corners_env = FLOW_FAST_LIBS="$($(1)_FAST_LIBS)"
+
+build/views/fast/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '1s/^library(\(.*\))/library(\1_fast)/' $< > $@
+
+# GDS: the routed DEF with the cells' layouts, by the open tools' merge
+build/%/final.gds: build/%/final.odb flow/gds.py
+	$(call run_step,klayout -zz -r flow/gds.py -rd tech=$(KLAYOUT_TECH) -rd def=build/$*/final.def \
+	  -rd lefs="$($*_LEFS)" -rd cells="$(CELL_GDS) $($*_GDS)" -rd empty='fake.*' -rd out=$@,build/$*/gds)
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
-# lane abstract for the top, from the placed lane: its LEF and one timing
+# lane abstract for the top, from the routed lane: its LEF and one timing
 # view for each corner, each written in a session of its own
 slow_LIBS = $(SLOW_LIBS)
 typical_LIBS = $(TYPICAL_LIBS)
 fast_LIBS = $(FAST_LIBS)
 
-build/wfst_lane/abstract.inputs: build/wfst_lane/5_place.odb flow/abstract.tcl $(FLOW_COMMON) $(wildcard constraints/wfst_lane/*.sdc) FORCE
+build/wfst_lane/abstract.inputs: build/wfst_lane/final.odb flow/abstract.tcl $(FLOW_COMMON) $(wildcard constraints/wfst_lane/*.sdc) FORCE
 	$(content_stamp)
 
 # $(1) corner
 define abstract_rules
 build/wfst_lane/wfst_lane_$(1).lib: build/wfst_lane/abstract.inputs
-	$$(call run_step,$$(call flow_env,wfst_lane,build/wfst_lane/5_place.odb) FLOW_LIBS="$$($(1)_LIBS) $$(LANE_MACRO_LIBS)" \
-	  FLOW_ABSTRACT=1 FLOW_CORNER=$(1) FLOW_OUT=build/wfst_lane/wfst_lane $$(LAYOUT) flow/abstract.tcl,build/wfst_lane/abstract_$(1))
+	$$(call run_step,$$(call flow_env,wfst_lane,build/wfst_lane/final.odb) FLOW_LIBS="$$($(1)_LIBS) $$(LANE_MACRO_LIBS)" \
+	  FLOW_CLOCKS_BUILT=1 FLOW_SPEF=build/wfst_lane/final.spef FLOW_ABSTRACT=1 FLOW_CORNER=$(1) \
+	  FLOW_OUT=build/wfst_lane/wfst_lane $$(LAYOUT) flow/abstract.tcl,build/wfst_lane/abstract_$(1))
 endef
 $(foreach corner,$(LANE_CORNERS),$(eval $(call abstract_rules,$(corner))))
 build/wfst_lane/wfst_lane.lef: build/wfst_lane/wfst_lane_slow.lib ;
@@ -126,7 +150,23 @@ build/$(1)/5_place.$(2).rpt: build/$(1)/5_place.odb flow/report.tcl constraints/
 	  FLOW_REPORT=$$@ $$(LAYOUT) flow/report.tcl,build/$(1)/5_place.$(2))
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call report_rules,$(level),$(mode)))))
-REPORTS := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),build/$(level)/5_place.$(mode).rpt))
+PLACED_REPORTS := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),build/$(level)/5_place.$(mode).rpt))
+
+# routed timing in every mode at each corner, on the extracted wires
+# $(1) level, $(2) mode, $(3) corner
+define routed_report_rules
+build/$(1)/final.$(2).$(3).rpt: build/$(1)/final.odb flow/report.tcl constraints/$(1)/$(2).sdc
+	$$(call run_step,$$(call flow_env,$(1),build/$(1)/final.odb) FLOW_LIBS="$$($(1)_$(3)_LIBS)" \
+	  FLOW_SDC=constraints/$(1)/$(2).sdc FLOW_CLOCKS_BUILT=1 FLOW_SPEF=build/$(1)/final.spef \
+	  FLOW_REPORT=$$@ $$(LAYOUT) flow/report.tcl,build/$(1)/final.$(2).$(3))
+endef
+wfst_lane_slow_LIBS = $(wfst_lane_LIBS)
+wfst_lane_fast_LIBS = $(wfst_lane_FAST_LIBS)
+wfst_cluster_slow_LIBS = $(wfst_cluster_LIBS)
+wfst_cluster_fast_LIBS = $(wfst_cluster_FAST_LIBS)
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,slow fast,$(eval $(call routed_report_rules,$(level),$(mode),$(corner))))))
+ROUTED_REPORTS := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,slow fast,build/$(level)/final.$(mode).$(corner).rpt)))
+REPORTS := $(PLACED_REPORTS) $(ROUTED_REPORTS)
 
 reports: $(REPORTS)
 	@for report in $^; do printf '%-40s %s\n' $$report "$$(head -n 1 $$report)"; done

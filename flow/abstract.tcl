@@ -1,9 +1,9 @@
-# Abstract of a placed block for the level above, one corner a session
+# Abstract of a routed block for the level above, one corner a session
 
 source flow/load.tcl
 
 set corner $::env(FLOW_CORNER)
-estimate_parasitics -placement
+read_spef $::env(FLOW_SPEF)
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUT).lef
 }

@@ -3,8 +3,20 @@
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+
+# From the clock tree on, the slow corner times setup and the fast one hold.
+if {[info exists ::env(FLOW_FAST_LIBS)]} {
+  define_corners slow fast
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 if {[info exists ::env(FLOW_DB)]} {
@@ -14,8 +26,19 @@ if {[info exists ::env(FLOW_DB)]} {
   link_design $::env(FLOW_TOP)
 }
 
+# Behind a built tree the constraints take their port budgets from the mean
+# clock arrival at the registers.
+if {[info exists ::env(FLOW_CLOCKS_BUILT)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
+if {[info exists ::env(FLOW_CLOCKS_BUILT)]} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Clock wires run on M5, whose resistance is well under the platform's
+# estimate for clocks.
+set_wire_rc -clock -layer M5
 
 # additions of the layout tool to a stage, kept with the tool's other files
 proc stage_hook {stage} {

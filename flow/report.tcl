@@ -2,8 +2,8 @@
 
 source flow/load.tcl
 
-if {[info exists ::env(FLOW_ROUTED)]} {
-  estimate_parasitics -global_routing
+if {[info exists ::env(FLOW_SPEF)]} {
+  read_spef $::env(FLOW_SPEF)
 } else {
   estimate_parasitics -placement
 }
@@ -14,6 +14,8 @@ set report $::env(FLOW_REPORT)
 check_setup -verbose > $report.check
 report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $report.hold
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
 
 # the worst paths of each kind, since a port budget can hide the logic behind it

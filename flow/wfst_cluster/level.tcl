@@ -8,6 +8,7 @@ set scan_clocks {core_clk reg_clk}
 set scan_exclude {u_tap.* *meta_q*}
 set scan_chains 64
 set signal_layers M2-M7
+set top_signal_layer M7
 set clock_layers M4-M7
 
 # The platform leaves M8 and M9 without resistance, which the grid's drop
@@ -18,3 +19,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # The test-control bits leave the TAP through two named buffers, which the
 # constraints of every mode hold, so no repair may remove them.
 set_dont_touch [get_cells {u_test.u_hold_bist_mode u_test.u_hold_reset_bypass}]
+
+# clock tree and repair
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_slew 45
+set clock_skew 40
+set setup_margin 10
+set hold_margin 8

@@ -8,4 +8,14 @@ set scan_clocks {core_clk}
 set scan_exclude {*meta_q*}
 set scan_chains 8
 set signal_layers M2-M6
+set top_signal_layer M6
 set clock_layers M4-M6
+
+# clock tree and repair
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_slew 45
+set clock_skew 30
+set setup_margin 10
+# Hold inside a lane reads a few ps worse in the flat design than alone.
+set hold_margin 12

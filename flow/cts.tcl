@@ -1,0 +1,30 @@
+# Clock tree, then setup and hold repair against the tree's real arrivals
+
+source flow/load.tcl
+source flow/$::env(FLOW_TOP)/level.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The tree's slew aim leaves room under the 60 ps limit at the clock pins,
+# which is read at the typical corner, and the skew limit keeps the port
+# registers close to the mean arrival that the port budgets count from.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_slew $clock_slew -max_skew $clock_skew
+
+# Port budgets now follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+stage_hook cts
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+global_connect
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def

@@ -1,0 +1,15 @@
+# Hand-off views of a routed level: DEF, netlist, parasitics, constraints
+
+source flow/load.tcl
+source flow/$::env(FLOW_TOP)/level.tcl
+
+set out $::env(FLOW_OUT)
+write_db $out.odb
+write_def $out.def
+write_verilog $out.v
+write_sdc $out.sdc
+
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out.spef
+

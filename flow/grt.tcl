@@ -1,0 +1,27 @@
+# Global routing, with the congestion map, and repair on the routed estimate
+
+source flow/load.tcl
+source flow/$::env(FLOW_TOP)/level.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE_CELLS)
+
+# M1 and M2 carry the cell pins and rails, so the router gets less of them.
+set_global_routing_layer_adjustment M1 0.5
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3-$top_signal_layer 0.15
+
+global_route -congestion_report_file $::env(FLOW_OUT).congestion.rpt -congestion_iterations 60
+stage_hook grt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_OUT).congestion.rpt
+
+global_connect
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def
