@@ -37,13 +37,19 @@ set lanes [lsort -dictionary [lmap inst [$block getInsts] {
 if {[llength $lanes] != 2 * $columns} {
   error "found [llength $lanes] lanes, not [expr {2 * $columns}]"
 }
+# The origin and the pitches are snapped to the site grid once, downwards, so
+# that no channel comes out wider than 12 um by rounding.
 set left [expr {($die_width - $columns * $lane_width - ($columns - 1) * $channel) / 2.0}]
+set left [expr {floor($left / $site_width + 0.001) * $site_width}]
+set bottom [expr {floor($strip / 0.27 + 0.001) * 0.27}]
+set column_pitch [expr {floor(($lane_width + $channel) / $site_width + 0.001) * $site_width}]
+set row_pitch [expr {floor(($lane_height + $channel) / 0.27 + 0.001) * 0.27}]
 foreach name $lanes {
   regexp {(\d+)} $name -> lane
   set column [expr {$lane % $columns}]
   set row [expr {$lane / $columns}]
-  set x [expr {floor(($left + $column * ($lane_width + $channel)) / $site_width + 0.001) * $site_width}]
-  set y [expr {floor(($strip + $row * ($lane_height + $channel)) / 0.27 + 0.001) * 0.27}]
+  set x [expr {$left + $column * $column_pitch}]
+  set y [expr {$bottom + $row * $row_pitch}]
   place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation R0 -exact
 }
 
