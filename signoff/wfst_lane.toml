@@ -4,7 +4,7 @@ design = "designs/wfst_lane.json"
 
 [files]
 synth = "build/wfst_lane/1_synth.v"
-def = "build/wfst_lane/5_place.def"
+def = "build/wfst_lane/final.def"
 gds = "build/wfst_lane/final.gds"
 
 [[mode]]
