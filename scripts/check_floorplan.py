@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import glob
+import os
 import re
 import sys
 import tomllib
@@ -17,6 +18,11 @@ CHAINS = {"wfst_lane": 8, "wfst_cluster": 64}
 CHAIN_SPREAD = 0.03
 STITCH = 40.0
 PIN_DEPTH = 0.5
+UTILIZATION_ROUNDING = 0.005
+CHANNEL_MAX = 12.0
+ASPECT_RATIO = (1.6, 1.8)
+HOLD_SHARE = 0.07
+HOLD_BUFFER = re.compile(r"hold\d+$")
 
 
 def read_lefs(paths):
@@ -270,10 +276,12 @@ def main():
     parser.add_argument("level", choices=["wfst_lane", "wfst_cluster"])
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="LEF files of the cells and macros")
+    parser.add_argument("--floorplan-def", help="the level's floorplan DEF, by default 2_floorplan.def beside def_file")
+    parser.add_argument("--no-pending", action="store_true", help="ignore signoff/pending, for a check on a bad input")
     args = parser.parse_args()
 
     results = []
-    pending = read_pending(args.level)
+    pending = set() if args.no_pending else read_pending(args.level)
 
     # A miss listed in signoff/pending stays open and is printed, and a
     # listed check that passes fails, so that its row is removed.
@@ -318,6 +326,18 @@ def main():
         check("utilization placed", low <= used / core <= high,
               f"{100 * used / core:.1f}% of the core, allowed {100 * low:.0f} to {100 * high:.0f}%")
 
+        # The floorplan counts the scan flops before the swap and rounds the
+        # core side up to two rows, so it may land just under the target.
+        floorplan_def = args.floorplan_def or os.path.join(os.path.dirname(args.def_file), "2_floorplan.def")
+        try:
+            sized = floorplan_utilization(floorplan_def, masters, margin)
+            check("utilization floorplan",
+                  UTILIZATION - UTILIZATION_ROUNDING <= sized <= UTILIZATION + 1e-6,
+                  f"{100 * sized:.2f}% of the core in {floorplan_def}, target {100 * UTILIZATION:.0f}%"
+                  f" less at most {100 * UTILIZATION_ROUNDING:.1f}% for rounding")
+        except (OSError, KeyError, TypeError) as error:
+            check("utilization floorplan", False, f"cannot read {floorplan_def}: {error}")
+
     # halos: no cell within the halo of a macro
     halo = float(settings.get("macro_halo", 0))
     check("halo setting", halo >= 1.0, f"macro halo {halo} um")
@@ -360,6 +380,20 @@ def main():
     if channel is not None:
         check("escape channel setting", ESCAPE_CHANNEL[0] <= channel <= ESCAPE_CHANNEL[1],
               f"{channel} um, target {ESCAPE_CHANNEL[0]} to {ESCAPE_CHANNEL[1]} um")
+
+    # outline and channels of the top
+    if args.level == "wfst_cluster":
+        width, height = die[2] - die[0], die[3] - die[1]
+        ratio = max(width, height) / min(width, height)
+        low, high = ASPECT_RATIO
+        check("aspect ratio", low <= ratio <= high,
+              f"{width:.2f} x {height:.2f} um, {ratio:.3f}:1, allowed {low} to {high}")
+        channels = lane_channels(list(boxes.items()))
+        wide = [(gap, text) for gap, text in channels if gap > CHANNEL_MAX + 1e-6]
+        widest = max(channels, default=None)
+        check("channel widths", bool(channels) and not wide,
+              f"{len(channels)} channels between lanes" + (f", widest {widest[0]:.3f} um ({widest[1]})" if widest else "")
+              + f", at most {CHANNEL_MAX:.0f} um" + (f"; {len(wide)} wider" if wide else ""))
 
     # pin sides and order, from the order file
     order = []
@@ -437,6 +471,17 @@ def main():
     check("SLVT share", slvt <= SLVT_SHARE * len(cells),
           f"{slvt} of {len(cells)} cells ({100 * slvt / max(len(cells), 1):.1f}%), at most {100 * SLVT_SHARE:.0f}%")
 
+    # hold buffers, by the names that hold repair gives the cells it inserts
+    area = lambda m: masters[m]["size"][0] * masters[m]["size"][1]
+    counted = [(n, m) for n, m, *_ in design["components"]
+               if not masters[m]["block"] and not m.startswith(("TAPCELL", "FILLER", "DECAP"))]
+    cell_area = sum(area(m) for _, m in counted)
+    hold = [m for n, m in counted if HOLD_BUFFER.match(n.replace("\\", "").split("/")[-1])]
+    hold_area = sum(area(m) for m in hold)
+    check("hold buffers", cell_area > 0 and hold_area < HOLD_SHARE * cell_area,
+          f"{len(hold)} hold buffers, {hold_area:.1f} of {cell_area:.1f} um2 of cells"
+          f" ({100 * hold_area / max(cell_area, 1e-9):.2f}%), under {100 * HOLD_SHARE:.0f}%")
+
     # scan chains, traced from each scan_in port
     chains, faults, long_stitches, lengths = trace_chains(design, masters)
     check("scan chains", chains == CHAINS[args.level] and not faults,
@@ -455,6 +500,53 @@ def main():
         results.append(False)
 
     return finish(results)
+
+
+def floorplan_utilization(path, masters, margin):
+    """Macros and cells over the core of a floorplan, each plain flop counted as its scan twin."""
+    # The cells of a floorplan are not placed yet, so every component counts.
+    dbu = die = None
+    components = []
+    section = False
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            dbu = float(words[3])
+        elif words[0] == "DIEAREA":
+            die = [float(w) for w in re.findall(r"-?\d+", line)]
+        elif words[0] == "COMPONENTS":
+            section = True
+        elif words[:2] == ["END", "COMPONENTS"]:
+            break
+        elif section and words[0] == "-":
+            components.append(words[2])
+    die = [v / dbu for v in die]
+    core = (die[2] - die[0] - 2 * margin) * (die[3] - die[1] - 2 * margin)
+    used = 0.0
+    for master in components:
+        twin = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", master)
+        scan = f"SDFHx{twin.group(1)}_ASAP7_75t_{twin.group(2)}" if twin else master
+        if master not in masters or scan not in masters:
+            raise KeyError(f"{master} or its scan twin has no LEF")
+        used += masters[scan]["size"][0] * masters[master]["size"][1]
+    return used / core
+
+
+def lane_channels(boxes):
+    """The gap from each lane to its next neighbour east in its row and north in its column."""
+    channels = []
+    for name, (x1, y1, x2, y2) in boxes:
+        east = [(o1 - x2, other) for other, (o1, p1, o2, p2) in boxes
+                if other != name and p1 < y2 and p2 > y1 and o1 >= x2 - 1e-6]
+        north = [(p1 - y2, other) for other, (o1, p1, o2, p2) in boxes
+                 if other != name and o1 < x2 and o2 > x1 and p1 >= y2 - 1e-6]
+        for found in (east, north):
+            if found:
+                gap, other = min(found)
+                channels.append((gap, f"{name} to {other}".replace("\\", "")))
+    return channels
 
 
 def read_pending(level):
