@@ -12,7 +12,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/asap7.mk
 # checks and simulations beside the flow, one fragment each
-include $(wildcard mk/*.mk tools/eqcheck.mk)
+include $(wildcard mk/*.mk)
 
 LEVELS := wfst_lane wfst_cluster
 MODES := func shift capture bist
