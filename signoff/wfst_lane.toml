@@ -65,3 +65,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, where a chain leaves the lane and where placement split a long stitch"
+
+[[allow]]
+what = "unread_input"
+names = ["rd_r_last"]
+reason = "the lane counts the beats of every burst that it asked for, so the AXI last flag carries nothing new; the port stays so that the top broadcasts the R channel whole"
