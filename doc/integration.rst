@@ -108,6 +108,13 @@ with TCK parked, and it does, since the TAP and the test-control register
 reset asynchronously. Release ``trst_n`` with TMS high or with TCK stopped, so
 the controller stays in Test-Logic-Reset whatever the first edge does.
 
+At power-up ``trst_n`` must be asserted before ``core_rst_n`` and
+``reg_rst_n`` are released. Until ``trst_n`` clears the test-control register,
+its reset-bypass bit is unknown, and so is the reset that the core and
+register synchronizers pass on. The final-netlist reset run shows
+``axi_rready``, ``axi_bready`` and ``score_ready`` unknown for up to 38 cycles
+when the core reset ends first, while the RTL hides this.
+
 Test access port
 ----------------
 
