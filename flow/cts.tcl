@@ -20,7 +20,7 @@ stage_hook cts
 
 estimate_parasitics -placement
 report_clock_skew -digits 1
-repair_timing -setup -setup_margin $setup_margin
+with_scan_held {repair_timing -setup -setup_margin $setup_margin}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -16,7 +16,7 @@ stage_hook grt
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+with_scan_held {repair_timing -setup -setup_margin $setup_margin}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

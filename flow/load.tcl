@@ -47,3 +47,11 @@ proc stage_hook {stage} {
     uplevel #0 [list source $hook]
   }
 }
+
+# Shift runs at 100 MHz, so its paths have no at-speed setup to meet: setup
+# repair holds scan_en low, and hold repair sees the scan paths free.
+proc with_scan_held {script} {
+  set_case_analysis 0 [get_ports scan_en]
+  uplevel 1 $script
+  unset_case_analysis [get_ports scan_en]
+}

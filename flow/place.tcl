@@ -18,13 +18,17 @@ buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports
 
-repair_timing -setup
+with_scan_held {repair_timing -setup}
 detailed_placement
 
 set split [split_long_stitches 38.0]
 if {$split} {
   puts "Scan chains: $split long stitches split by a latch after placement"
   detailed_placement
+}
+# The channel blockages only guide global placement.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
 }
 check_placement
 

@@ -53,6 +53,24 @@ foreach name $lanes {
   place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation R0 -exact
 }
 
+# channels
+# The channels carry the upper row's buses down to the strip. Placement may
+# put repeaters and pipeline flops there, but only up to a quarter of the
+# area, since a first layout packed 3,900 cells into the central channel and
+# global routing overflowed there.
+set channel_density 25
+set top_edge [expr {$bottom + $row_pitch + $lane_height}]
+for {set column 0} {$column < $columns - 1} {incr column} {
+  set x1 [expr {$left + $column * $column_pitch + $lane_width}]
+  set x2 [expr {$left + ($column + 1) * $column_pitch}]
+  create_blockage -region [list $x1 $bottom $x2 $top_edge] -max_density $channel_density
+}
+set x1 $left
+set x2 [expr {$left + ($columns - 1) * $column_pitch + $lane_width}]
+set y1 [expr {$bottom + $lane_height}]
+set y2 [expr {$bottom + $row_pitch}]
+create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $channel_density
+
 # pins
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
