@@ -27,7 +27,7 @@ endif
 # The top is synthesized with the lane as a black box.
 CLUSTER_SYNTH_RTL = $(filter-out $(filter-out rtl/lane/wfst_lane.sv,$(filter rtl/lane/%,$(CLUSTER_RTL))),$(CLUSTER_RTL))
 
-.PHONY: all ci clean reports pictures check-floorplan early function placed $(LEVELS) FORCE
+.PHONY: all ci clean reports pictures check-floorplan check-route early function placed handoff signoff $(LEVELS) FORCE
 all: $(LEVELS)
 wfst_lane: build/wfst_lane/final.gds
 wfst_cluster: build/wfst_cluster/final.gds
@@ -123,24 +123,46 @@ build/%/final.gds: build/%/final.odb flow/gds.py
 	  -rd lefs="$($*_LEFS)" -rd cells="$(CELL_GDS) $($*_GDS)" -rd empty='fake.*' -rd out=$@,build/$*/gds)
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
-# lane abstract for the top, from the routed lane: its LEF and one timing
-# view for each corner, each written in a session of its own
+# abstract of each routed level: its LEF and one timing view for each
+# corner, each written in a session of its own from constraints without a
+# driving cell. The top reads the lane's.
 slow_LIBS = $(SLOW_LIBS)
 typical_LIBS = $(TYPICAL_LIBS)
 fast_LIBS = $(FAST_LIBS)
+wfst_lane_abstract_LIBS = $(LANE_MACRO_LIBS)
+wfst_cluster_abstract_LIBS = build/wfst_lane/wfst_lane_$(1).lib
 
-build/wfst_lane/abstract.inputs: build/wfst_lane/final.odb flow/abstract.tcl $(FLOW_COMMON) $(wildcard constraints/wfst_lane/*.sdc) FORCE
-	$(content_stamp)
-
-# $(1) corner
-define abstract_rules
-build/wfst_lane/wfst_lane_$(1).lib: build/wfst_lane/abstract.inputs
-	$$(call run_step,$$(call flow_env,wfst_lane,build/wfst_lane/final.odb) FLOW_LIBS="$$($(1)_LIBS) $$(LANE_MACRO_LIBS)" \
-	  FLOW_CLOCKS_BUILT=1 FLOW_SPEF=build/wfst_lane/final.spef FLOW_ABSTRACT=1 FLOW_CORNER=$(1) \
-	  FLOW_OUT=build/wfst_lane/wfst_lane $$(LAYOUT) flow/abstract.tcl,build/wfst_lane/abstract_$(1))
+# $(1) level
+define abstract_inputs
+build/$(1)/abstract.inputs: build/$(1)/final.odb flow/abstract.tcl $(FLOW_COMMON) $(wildcard constraints/$(1)/*.sdc) FORCE
+	$$(content_stamp)
+build/$(1)/$(1).lef: build/$(1)/$(1)_slow.lib ;
 endef
-$(foreach corner,$(LANE_CORNERS),$(eval $(call abstract_rules,$(corner))))
-build/wfst_lane/wfst_lane.lef: build/wfst_lane/wfst_lane_slow.lib ;
+$(foreach level,$(LEVELS),$(eval $(call abstract_inputs,$(level))))
+
+# $(1) level, $(2) corner
+define abstract_rules
+build/$(1)/$(1)_$(2).lib: build/$(1)/abstract.inputs $(call $(1)_abstract_LIBS,$(2))
+	$$(call run_step,$$(call flow_env,$(1),build/$(1)/final.odb) FLOW_LIBS="$$($(2)_LIBS) $$(call $(1)_abstract_LIBS,$(2))" \
+	  FLOW_CLOCKS_BUILT=1 FLOW_SPEF=build/$(1)/final.spef FLOW_ABSTRACT=1 FLOW_CORNER=$(2) \
+	  FLOW_OUT=build/$(1)/$(1) $$(LAYOUT) flow/abstract.tcl,build/$(1)/abstract_$(2))
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(LANE_CORNERS),$(eval $(call abstract_rules,$(level),$(corner)))))
+
+# hand-off views of each level: GDS, LEF, Liberty, netlist, SPEF and SDC
+HANDOFF_VIEWS = final.gds $(1).lef $(foreach corner,$(LANE_CORNERS),$(1)_$(corner).lib) final.v final.spef
+define handoff_rules
+build/handoff/$(1)/.done: $(addprefix build/$(1)/,$(call HANDOFF_VIEWS,$(1))) $(wildcard constraints/$(1)/*.sdc)
+	@mkdir -p $$(@D)/sdc
+	cp build/$(1)/final.gds $$(@D)/$(1).gds
+	cp build/$(1)/final.v $$(@D)/$(1).v
+	cp build/$(1)/final.spef $$(@D)/$(1).spef
+	cp build/$(1)/$(1).lef $(foreach corner,$(LANE_CORNERS),build/$(1)/$(1)_$(corner).lib) $$(@D)/
+	cp constraints/$(1)/*.sdc $$(@D)/sdc/
+	touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+handoff: $(foreach level,$(LEVELS),build/handoff/$(level)/.done)
 
 # placed timing in every mode
 # $(1) level, $(2) mode
@@ -182,6 +204,9 @@ clean:
 
 # the placed levels against the floorplan and scan targets
 build/%/5_place.def: build/%/5_place.odb ;
+build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
+build/%/7_grt.log build/%/7_grt.congestion.rpt: build/%/7_grt.odb ;
+build/%/8_route.log: build/%/8_route.odb ;
 
 lef_args = $(foreach lef,$(1),--lef $(lef))
 LANE_CHECK_LEFS := $(CELL_LEFS) $(LANE_MACRO_LEFS)
@@ -195,6 +220,17 @@ check-floorplan: build/wfst_lane/5_place.def build/wfst_cluster/5_place.def
 	! python3 scripts/check_floorplan.py wfst_lane build/wfst_lane/turned_macro.def $(call lef_args,$(LANE_CHECK_LEFS)) > build/wfst_lane/turned_macro.txt
 	grep -q '^FAIL macro orientation' build/wfst_lane/turned_macro.txt
 	grep -q '^FAIL pin edges' build/wfst_lane/turned_macro.txt
+
+# the routed levels against overflow, router markers and slack
+ROUTE_CHECK_FILES = 7_grt.log 7_grt.congestion.rpt 8_route.log $(foreach mode,$(MODES),final.$(mode).slow.rpt final.$(mode).fast.rpt)
+check-route: $(foreach level,$(LEVELS),$(addprefix build/$(level)/,$(ROUTE_CHECK_FILES)))
+	python3 scripts/check_route.py $(LEVELS)
+	@# The check must also catch a lane with router markers left.
+	mkdir -p build/route-check-bad/wfst_lane
+	cp $(addprefix build/wfst_lane/,$(ROUTE_CHECK_FILES)) build/route-check-bad/wfst_lane/
+	sed -i 's/^Routing: .*/Routing: 0 wiring faults, 3 router markers/' build/route-check-bad/wfst_lane/8_route.log
+	! python3 scripts/check_route.py --root build/route-check-bad wfst_lane > build/route-check-bad/check.txt
+	grep -q '^FAIL route/wfst_lane/router_markers' build/route-check-bad/check.txt
 
 # sign-off's early checks of the constraints and taps on each placed level
 early: build/wfst_lane/5_place.def build/wfst_cluster/5_place.def
@@ -210,3 +246,19 @@ build/signoff-function/%.done: FORCE
 	@touch $@
 
 ci: function all reports check-floorplan early
+
+# sign-off of every level from its routed layout, lane first, then the
+# project's own checks of what the command does not measure. Every step runs,
+# and the target fails if any of them failed.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS ?= check-floorplan targets ir-drop flat-timing skew scan-sim bist-sim reset-sim test-floor
+signoff: handoff reports
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-$$level.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed $$level"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

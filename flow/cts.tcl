@@ -6,6 +6,10 @@ source flow/$::env(FLOW_TOP)/level.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Ideal latencies that placement assumed give way to the tree.
+unset_clock_latency [all_clocks]
+unset_clock_latency [all_registers -clock_pins]
+
 # The tree's slew aim leaves room under the 60 ps limit at the clock pins,
 # which is read at the typical corner, and the skew limit keeps the port
 # registers close to the mean arrival that the port budgets count from.

@@ -11,7 +11,9 @@ set_global_routing_layer_adjustment M1 0.5
 set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3-$top_signal_layer 0.15
 
-global_route -congestion_report_file $::env(FLOW_OUT).congestion.rpt -congestion_iterations 60
+# A route that keeps some overflow still ends, so that its congestion map can
+# be read and the detailed router can try; the overflow stands in the log.
+global_route -congestion_report_file $::env(FLOW_OUT).congestion.rpt -congestion_iterations 60 -allow_congestion
 stage_hook grt
 
 estimate_parasitics -global_routing

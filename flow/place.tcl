@@ -12,6 +12,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 # The scan chains follow the placement, and repair then sees their wires.
 source flow/scan_stitch.tcl
 
+# Stitching leaves the buffers of the old scan outputs without a driver.
+eliminate_dead_logic
+
 # Every port gets a buffer, and scan_en, which case analysis holds, its own
 # tree, since repair leaves held ports alone unless told.
 buffer_ports

@@ -8,7 +8,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_extraction_rules_file $rules
 
-detailed_route -output_drc $::env(FLOW_OUT).drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal_layer
+# A route that cannot close stops at the level's time limit with its
+# markers left, so that they can be read.
+detailed_route -output_drc $::env(FLOW_OUT).drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+  -droute_time_limit $route_time_limit
 stage_hook route
 
 # Repair sees the extracted wires and routes each round again. The kit's

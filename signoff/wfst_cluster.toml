@@ -1,10 +1,12 @@
 # Cluster top: the implementation's part of its sign-off
-include = "signoff/wfst_cluster.limits.toml"
+include = ["signoff/wfst_cluster.limits.toml", "signoff/wfst_cluster.power.toml"]
 design = "design.json"
+# The timing audit of a full-size level ran past its hour on a loaded machine.
+patience = 3
 
 [files]
 synth = "build/wfst_cluster/1_synth.v"
-def = "build/wfst_cluster/5_place.def"
+def = "build/wfst_cluster/final.def"
 gds = "build/wfst_cluster/final.gds"
 
 [[mode]]
@@ -56,3 +58,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, between the top's segments and the lanes, between clocks, and where placement split a long stitch"

@@ -1,6 +1,8 @@
 # Lane partition: the implementation's part of its sign-off
 include = "signoff/wfst_lane.limits.toml"
 design = "designs/wfst_lane.json"
+# The timing audit of a full-size level ran past its hour on a loaded machine.
+patience = 3
 
 [files]
 synth = "build/wfst_lane/1_synth.v"

@@ -143,3 +143,13 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+
+# lane scan inputs
+# A lane's scan inputs reach only the SI pins of its scan flops, which its own
+# scan_en selects, but the lane's timing view cannot show that. With scan_en
+# low, the equivalence proof of the lane's layout against its RTL, which has
+# no scan path, shows that no capture depends on them, so outside shift they
+# keep only their hold check.
+if {$mode ne "shift"} {
+  set_false_path -setup -through [get_pins {g_lane*/scan_in*}]
+}

@@ -37,12 +37,15 @@ set lanes [lsort -dictionary [lmap inst [$block getInsts] {
 if {[llength $lanes] != 2 * $columns} {
   error "found [llength $lanes] lanes, not [expr {2 * $columns}]"
 }
-# The origin and the pitches are snapped to the site grid once, downwards, so
-# that no channel comes out wider than 12 um by rounding.
+# The origin and the pitches are snapped once, downwards, so that no channel
+# comes out wider than 12 um by rounding. Across the die a lane moves by whole
+# sites and whole M5 tracks (0.432 um), so that its M5 pins stay on the top's
+# tracks; vertically it moves by whole rows.
+set lane_step 0.432
 set left [expr {($die_width - $columns * $lane_width - ($columns - 1) * $channel) / 2.0}]
-set left [expr {floor($left / $site_width + 0.001) * $site_width}]
+set left [expr {floor($left / $lane_step + 0.001) * $lane_step}]
 set bottom [expr {floor($strip / 0.27 + 0.001) * 0.27}]
-set column_pitch [expr {floor(($lane_width + $channel) / $site_width + 0.001) * $site_width}]
+set column_pitch [expr {floor(($lane_width + $channel) / $lane_step + 0.001) * $lane_step}]
 set row_pitch [expr {floor(($lane_height + $channel) / 0.27 + 0.001) * 0.27}]
 foreach name $lanes {
   regexp {(\d+)} $name -> lane
@@ -54,22 +57,25 @@ foreach name $lanes {
 }
 
 # channels
-# The channels carry the upper row's buses down to the strip. Placement may
-# put repeaters and pipeline flops there, but only up to a quarter of the
-# area, since a first layout packed 3,900 cells into the central channel and
-# global routing overflowed there.
-set channel_density 25
+# The upper row's buses run over the lower lanes on M7, which the lanes leave
+# free, and reach their pins from the channel between the rows. Cells in the
+# vertical channels pull those nets into 12 um that hold about 1,200 tracks:
+# a first layout packed 3,900 cells there and global routing overflowed. The
+# vertical channels therefore take cells up to 2% of their area, for the
+# clock tree, and the channel between the rows up to a quarter.
+set column_channel_density 2
+set row_channel_density 25
 set top_edge [expr {$bottom + $row_pitch + $lane_height}]
 for {set column 0} {$column < $columns - 1} {incr column} {
   set x1 [expr {$left + $column * $column_pitch + $lane_width}]
   set x2 [expr {$left + ($column + 1) * $column_pitch}]
-  create_blockage -region [list $x1 $bottom $x2 $top_edge] -max_density $channel_density
+  create_blockage -region [list $x1 $bottom $x2 $top_edge] -max_density $column_channel_density
 }
 set x1 $left
 set x2 [expr {$left + ($columns - 1) * $column_pitch + $lane_width}]
 set y1 [expr {$bottom + $lane_height}]
 set y2 [expr {$bottom + $row_pitch}]
-create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $channel_density
+create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $row_channel_density
 
 # pins
 set pin_layer_vertical M5

@@ -27,3 +27,4 @@ set clock_slew 45
 set clock_skew 40
 set setup_margin 10
 set hold_margin 8
+set route_time_limit 2400

@@ -16,10 +16,19 @@ add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -of
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 crosses the lanes and meets their M6 straps. M8 and M9 run at the bump
-# pitch, each rail's straps 50 um apart.
+# pitch, each rail's straps 50 um apart. ASAP7's top metals are thin (about
+# a third of an ohm a square), so a strap is a group of four 1.6 um lines,
+# 4.8 um apart, that one bump's pad covers. A single line dropped far over the
+# budget between two bumps, and lines closer than 4.8 um break the spacing
+# that pdngen keeps.
 add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
-add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+foreach line {0.0 4.8 9.6 14.4} {
+  foreach {net offset} {VDD 12.5 VSS 37.5} {
+    foreach layer {M8 M9} {
+      add_pdn_stripe -grid cluster -layer $layer -nets $net -width 1.6 -pitch 50.0 -offset [expr {$offset + $line}]
+    }
+  }
+}
 
 # The deck wants wider via pitches above M6 than pdngen uses by default.
 add_pdn_connect -grid cluster -layers {M1 M2}

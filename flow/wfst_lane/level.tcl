@@ -19,3 +19,4 @@ set clock_skew 30
 set setup_margin 10
 # Hold inside a lane reads a few ps worse in the flat design than alone.
 set hold_margin 12
+set route_time_limit 3600
