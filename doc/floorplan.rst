@@ -45,7 +45,19 @@ with three 12 µm channels and a margin of 2.16 µm on the west and east make th
 width, and the 58 µm strip, two rows of lanes, the channel between them and the
 north margin make the height. With lanes of 185.76 µm that is 783.5 x 435.8
 µm, an aspect ratio of 1.80:1. Lane *k* is placed by the index in its instance
-name, in column *k* mod 4 and row *k* / 4, all in R0.
+name, in column *k* mod 4 and row *k* / 4, all in R0. The column pitch is a
+whole number of 0.432 µm steps (eight sites and nine M5 tracks), so that every
+lane's M5 pins land on the top's M5 tracks. The first top route found all 9,912
+lane pins off track when the lanes moved by whole sites only.
+
+The upper row's buses run over the lower lanes on M7, which the lanes leave
+free, and reach the upper pins from the channel between the rows. Cells in a
+vertical channel would pull those nets into 12 µm, which hold about 1,200
+tracks: the first top layout packed 3,900 cells into the central channel, and
+global routing overflowed there. The floorplan therefore puts partial
+placement blockages over the channels, 2% of the area in the vertical channels
+(for the clock tree) and 25% in the channel between the rows. They guide global
+placement only and are removed before legalization checks.
 
 The south edge holds the router's pin order from the cluster's pin file. The
 AXI and score ports, the clock, ``core_rst_n`` and ``scan_en`` form one run at
@@ -162,8 +174,10 @@ the clock tree once it is built. Inputs are driven by a BUFx4 and outputs see
 Power grid
 ----------
 
-The lane has rails on M1 and M2 along every row, straps on M5 (0.12 µm) and M6
-(0.288 µm) at a 5.4 µm pitch, and its supply pins are the M6 straps. The
+The lane has rails on M1 and M2 along every row, straps on M5 (0.24 µm) and M6
+(0.432 µm) at a 5.4 µm pitch, and its supply pins are the M6 straps. The first
+routed lane, with half as much M5 and two thirds as much M6, dropped 1.28% at
+the workload's power against its 1.0% budget. The
 macros' M4 rails meet the M5 straps that cross them.
 
 The cluster repeats the rails and the M5 and M6 straps in the strip and the
@@ -171,12 +185,46 @@ channels, where the lanes' own metal leaves room. M7 straps of 0.544 µm at a
 10.8 µm pitch cross everything and meet the lanes' M6 straps through via
 stacks. M8 and M9 straps of 1.6 µm run at the bump pitch, so that each rail has
 a strap every 50 µm under its bumps, and the M9 straps are the cluster's supply
-pins. The via arrays from M6 to M7 and from M8 to M9 take wider cut pitches
-than the tool's default, as the kit's rules need. M8 and M9 get the extraction
-rules' resistance (8.4 and 8.9 mΩ a square), which the platform leaves out.
+pins. ASAP7's M8 and M9 are thin (about a third of an ohm a square), so each
+strap is a group of four 1.6 µm lines, 4.8 µm apart, which one bump's pad
+covers. A single line per strap gave a drop of 16.6% in the first own analysis.
+The via arrays from M6 to M7 and from M8 to M9 take wider cut pitches than the
+tool's default, as the kit's rules need, and M8 and M9 get the extraction
+rules' resistance, which the platform leaves out.
+
+The bumps stand every 50 µm along the M9 straps, the two rails taking turns,
+so that each rail has half the sites of a 50 µm array. ``scripts/bump_sources.py``
+writes them from the grid's DEF as the sign-off command's power sources, one
+feed point on each line under a pad.
 
 The drop budget is shared as the plan gives it: 1.0% inside a lane and 2.0% in
-the top. No drop analysis has been run yet.
+the top. ``make ir-drop`` runs the project's own static analysis at the slow
+corner (0.63 V), at 1.25 times the plan's peak decode power with 3 mW for each
+active SRAM, and in scan shift with every flop toggling. Its figures are in
+the run records.
+
+Clock tree and routing
+----------------------
+
+Both levels build their trees with LVT buffers (BUFx4 to BUFx12f, a BUFx16f or
+BUFx24 root), a slew aim of 45 ps at the slow corner to stay under the 60 ps
+limit at the typical one, and clock wires estimated on M5. Before the tree the
+top's constraints give the top's registers the lanes' insertion delay as an
+ideal latency (250 ps, from the lanes' timing views), so that synthesis and
+placement see the lane boundary as it will be. The tree stage removes it and
+builds the real delay. After the tree the constraints are read again, so that
+the port budgets count from the mean clock arrival. Setup repair holds
+``scan_en`` low, since shift runs at 100 MHz; hold repair sees the scan paths
+free, at the fast corner.
+
+Global routing reserves half of M1 and 40% of M2 for the cell pins and rails,
+and 15% above. Detailed routing follows, then repair on extracted wires with
+rerouting, decap and filler cells in the flavour of their neighbours, and the
+hand-off views: DEF, netlist and one SPEF (ASAP7 has one set of extraction
+rules), and the GDS merged by KLayout from the DEF and the cells' layouts. The
+SRAM cells stay empty in the GDS, as the kit gives them no layout. Each level's
+abstract is written from its routed, extracted layout, one corner a session,
+from constraints without a driving cell.
 
 Scan
 ----

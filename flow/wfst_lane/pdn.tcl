@@ -9,11 +9,14 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # standard cells
-set m5_strap_width 0.12
+# The first routed lane dropped 1.28% against its 1.0% budget at the
+# workload's power, so the M5 straps are twice and the M6 straps one and a
+# half times their first width.
+set m5_strap_width 0.24
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m5_strap_offset 0.3
-set m6_strap_width 0.288
+set m6_strap_width 0.432
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.513
