@@ -52,12 +52,13 @@ lane pins off track when the lanes moved by whole sites only.
 
 The upper row's buses run over the lower lanes on M7, which the lanes leave
 free, and reach the upper pins from the channel between the rows. Cells in a
-vertical channel would pull those nets into 12 µm, which hold about 1,200
-tracks: the first top layout packed 3,900 cells into the central channel, and
-global routing overflowed there. The floorplan therefore puts partial
-placement blockages over the channels, 2% of the area in the vertical channels
-(for the clock tree) and 25% in the channel between the rows. They guide global
-placement only and are removed before legalization checks.
+vertical channel pull those nets into 12 µm, which hold about 1,200 tracks: the
+first top layouts packed up to 3,900 cells, most of them repeaters, into the
+channels, and global routing overflowed there even when placement was held to
+2% of a channel's area, since repair put its repeaters there afterwards. The
+halo around each lane is therefore 6 µm, over half a channel, so that the taps
+step leaves no rows in the channels at all, and every top cell stands in the
+strip.
 
 The south edge holds the router's pin order from the cluster's pin file. The
 AXI and score ports, the clock, ``core_rst_n`` and ``scan_en`` form one run at

@@ -29,10 +29,6 @@ if {$split} {
   puts "Scan chains: $split long stitches split by a latch after placement"
   detailed_placement
 }
-# The channel blockages only guide global placement.
-foreach blockage [[ord::get_db_block] getBlockages] {
-  odb::dbBlockage_destroy $blockage
-}
 check_placement
 
 # every supply pin of the new cells on its net

@@ -56,26 +56,6 @@ foreach name $lanes {
   place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation R0 -exact
 }
 
-# channels
-# The upper row's buses run over the lower lanes on M7, which the lanes leave
-# free, and reach their pins from the channel between the rows. Cells in the
-# vertical channels pull those nets into 12 um that hold about 1,200 tracks:
-# a first layout packed 3,900 cells there and global routing overflowed. The
-# vertical channels therefore take cells up to 2% of their area, for the
-# clock tree, and the channel between the rows up to a quarter.
-set column_channel_density 2
-set row_channel_density 25
-set top_edge [expr {$bottom + $row_pitch + $lane_height}]
-for {set column 0} {$column < $columns - 1} {incr column} {
-  set x1 [expr {$left + $column * $column_pitch + $lane_width}]
-  set x2 [expr {$left + ($column + 1) * $column_pitch}]
-  create_blockage -region [list $x1 $bottom $x2 $top_edge] -max_density $column_channel_density
-}
-set x1 $left
-set x2 [expr {$left + ($columns - 1) * $column_pitch + $lane_width}]
-set y1 [expr {$bottom + $lane_height}]
-set y2 [expr {$bottom + $row_pitch}]
-create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $row_channel_density
 
 # pins
 set pin_layer_vertical M5

@@ -2,7 +2,11 @@
 
 set site asap7sc7p5t
 set site_width 0.054
-set macro_halo 2.0
+# The halo around each lane is wider than half a channel, so the taps step
+# leaves no rows in the channels. Repeaters there pulled the upper row's
+# buses into the channels, where 12 um hold about 1,200 tracks and the first
+# top routes overflowed; the buses belong over the lower lanes on M7.
+set macro_halo 6.0
 set macro_masters {wfst_lane}
 set scan_clocks {core_clk reg_clk}
 set scan_exclude {u_tap.* *meta_q*}
