@@ -38,7 +38,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # long wires of the strip that the estimate of the layout does not see.
 set_layout_estimate -figures {derate 0.05}
 
-synthesize -effort high
+synthesize -effort high -stages $out/stages
 write_netlist $out/synth.v
 
 report_results > $out/synth_results.rpt

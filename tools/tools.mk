@@ -11,8 +11,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # sign-off times each corner on its own. The router cannot read the
 # technology LEF's density rules for M5 (DRT-9890); density is left to
 # sign-off's DRC deck. The kit's technology LEF has no antenna rules, which
-# the repair after routing reports (ANT-9700).
-LAYOUT = laypnr --no-guess --allow STA-9716,STA-3793,STA-1122,DRT-9890,ANT-9700 -exit -no_splash -threads $(THREADS)
+# the repair after routing reports (ANT-9700). Writing the top's netlist
+# renames the nets of the scan outputs (STA-3592).
+LAYOUT = laypnr --no-guess --allow STA-9716,STA-3793,STA-1122,DRT-9890,ANT-9700,STA-3592 -exit -no_splash -threads $(THREADS)
 
 # the simulator, for the gate-level runs
 SIMULATE = poppy
@@ -20,3 +21,6 @@ SIMULATE = poppy
 simulate = $(SIMULATE) sim -f $(1) --top $(2) --threads 4 $(3)
 # netlists run with the kit's cell models and without their specify blocks
 simulate_netlist = $(call simulate,$(1),$(2),-nospecify $(3))
+
+# equivalence of the last netlist of the flow with the RTL
+include tools/eqcheck.mk
