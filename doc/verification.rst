@@ -2,7 +2,9 @@ Verification
 ============
 
 The cluster is verified by one self-checking testbench, ``wfst_tb``, written
-from *Interface of wfst_cluster* alone. It drives every port of
+from *Interface of wfst_cluster*, with two checks taken from the plan where
+the interface leaves a figure or an order open (the memory test length and the
+write merge's turns). It drives every port of
 ``wfst_cluster`` the way the fabric, the acoustic engine, the host and the
 chip's TAP network would, and a transaction-level reference model predicts
 what the cluster must write to memory and what its registers must read.
@@ -18,8 +20,14 @@ exact threshold and inserts in any order. From the register settings, the
 graph lines, the survivors it keeps per stream and the score blocks, it
 predicts each stream-frame's survivor list, every field of the traceback
 record except the collision count, and CNT_FRAMES, CNT_ARCS, CNT_EMPTY and
-ERROR. It also keeps each lane's score replicas, so a short block decodes
-with the rows of the lane's previous block.
+ERROR. The collision count depends on timing, so the model bounds it instead.
+Any token may pass the late running minimum, and every token within the exact
+threshold passes. A slot that receives k states within the threshold
+therefore counts at least k - 1 collisions, and a slot that can receive n
+tokens of two or more states counts at most n - 1, because its first insert
+meets an empty slot. A slot that only one state can reach counts none. The
+model also keeps each lane's score replicas, so a short block decodes with
+the rows of the lane's previous block.
 
 The bench around it has these parts:
 
@@ -56,7 +64,7 @@ holds none.
 Every run checks the following on every stream-frame and every transfer:
 
 * the survivors written to the stream's half, beat by beat, and the record,
-  against the model;
+  against the model, with the collision count within the model's bounds;
 * the reload reads exactly the previous frame's survivor beats from the
   right half, once each, and never while a write to that stream is
   unanswered;
@@ -102,14 +110,18 @@ burst and TAP cycle, for debugging.
    * - ``+test=traffic +seed=2``
      - Random graph with every region and long states, eight streams over
        all lanes in random block order, AXI back-pressure, latency up to 30
-       cycles, reordering across IDs, STREAM_RESET between two batches.
+       cycles, reordering across IDs, two frames a stream, then STREAM_RESET
+       of two streams and one more frame each.
      - general operation, STREAM_RESET
    * - ``+test=traffic +seed=3 +errors=1``
-     - As above, with error responses on miss lines, reload beats, spill
-       beats and records, states whose last flag disagrees with their region,
-       a 64-line state with no last flag, and one stream whose every reload
-       fails, so that it keeps empty frames. Checks the record flags, ERROR
-       and its write-one-to-clear bits.
+     - As above with two frames after the reset, and with error responses on
+       miss lines, reload beats, spill beats and records, states whose last
+       flag disagrees with their region, a 64-line state with no last flag,
+       and one stream whose every reload fails, so that it keeps empty
+       frames. The start state has two to four lines and its first line
+       always answers with an error, so every lane meets a miss error in
+       each fresh stream-frame. Checks the record flags, ERROR and its
+       write-one-to-clear bits.
      - *Error responses*, *Graph*, empty frames
    * - ``+test=scores``
      - Eight lanes interleaved beat by beat (``FIGURE score_beats_per_cycle``,
@@ -129,13 +141,17 @@ burst and TAP cycle, for debugging.
        CONTROL.flush, which must give the new graph's result.
      - *Registers*, review finding 15
    * - ``+test=tap``
-     - IDCODE after reset, IR capture 0101, BYPASS and unlisted codes (all
-       beside functional traffic, which they must not disturb), SCAN_SETUP
-       capture, Test-Logic-Reset and ``trst_n`` clearing the
-       test-control register, a BIST start outside BIST mode, no score beat
-       taken in BIST mode, every lane's memory test passing in under 50,000
-       core cycles (``FIGURE bist_cycles``), then a core reset and a changed
-       graph without a flush.
+     - IDCODE after reset, IR capture 0101, BYPASS and four unlisted codes,
+       IDCODE loaded and read through the Exit1, Pause and Exit2 states of
+       both scan paths, with a pause in mid-shift (all beside functional
+       traffic, which they must not disturb), SCAN_SETUP capture,
+       Test-Logic-Reset and ``trst_n`` clearing the test-control register, a
+       BIST start outside BIST mode, no score beat taken in BIST mode, a BIST register
+       of 0 in BIST mode before the start, every lane's memory test passing
+       (``FIGURE bist_cycles``) within 12,000 core cycles, then a core reset
+       and a changed graph without a flush. The plan derives about 10,250
+       cycles for the test (*Memory test length*), and the bench adds one
+       poll of the BIST register and the crossings.
      - *Test access port*, review findings 6, 9 and 15
    * - ``+test=resets``
      - ``core_rst_n``, ``reg_rst_n`` and ``trst_n`` each alone in mid-traffic
@@ -156,10 +172,20 @@ burst and TAP cycle, for debugging.
        same state, another state of the slot or an unrelated row between, in
        both cost orders, and four inserts to one slot from one line; the
        bench also checks the model's winner of each pattern. Then a frame
-       whose every continuation costs more than the beam, and, in four lanes
-       at once, 512 tokens to 512 slots with every arc passing, then 2,048
-       tokens recombined into them.
-     - review findings 1, 2 and 3
+       whose every continuation costs more than the beam, and, in lanes 0,
+       2, 4 and 6 at once, 512 tokens to 512 slots with every arc passing,
+       then 2,048 tokens recombined into them. Between the two, writes stop
+       while each lane decodes a fresh stream with a malformed block beside
+       the eight waiting spill bursts of its last stream-frame, and a miss
+       of that decode must be seen before the older record. The fresh
+       stream's record must keep its flag, although the next block is
+       dispatched before that record is made. Writes then resume at a fifth
+       of full rate, so that both lanes of columns 0 and 2 always have a
+       burst waiting, and the first six bursts of each column must alternate
+       between its lanes, as the round-robin merge of the plan's *Top*
+       section gives.
+     - review findings 1, 2 and 3, the decode overlap of *Decoding a
+       stream-frame*
    * - ``+test=spill``
      - Each lane's next block right behind its last, with write
        back-pressure and write responses 20 to 60 cycles late; then a
@@ -169,14 +195,30 @@ burst and TAP cycle, for debugging.
 Not covered
 -----------
 
-The collision count of the record is not predicted, because it depends on
-when the running minimum reaches the arc units. CNT_HIT_ARCS, CNT_HIT_CYCLES
-and CNT_FRAME_CYCLES are bounded, not predicted. Requests that meet in one
-cycle (STREAM_RESET at a dispatch, an ERROR clear against a new error, a
-counter clear against a report) are not forced, since the bench cannot place
-them in a given core cycle from the register port. ``ARC_LANES`` other than
-4, scan shift and the netlist runs are outside this bench. The workload
-assumes that lines 0 to 255 fill the cache without conflicts.
+The collision count of the record, CNT_HIT_ARCS, CNT_HIT_CYCLES and
+CNT_FRAME_CYCLES are bounded, not predicted. Requests that meet in one cycle
+(STREAM_RESET at a dispatch, an ERROR clear against a new error, a counter
+clear against a report) are not forced, since the bench cannot place them in
+a given core cycle from the register port. Scan shift and the netlist runs
+are outside this bench. The workload assumes that lines 0 to 255 fill the
+cache without conflicts, which holds at ``ARC_LANES`` = 4 and 6 but not at 2,
+where the cache keeps 128 lines.
+
+The ten runs were also run once in the four-state simulator at 97126eb with
+uncommitted bench changes. Nine pass. The ``resets`` run hangs there: after
+the three resets together, lane 5 takes no miss for its first stream-frame,
+and the watchdog ends the run. The same run passes in Verilator from zeros,
+ones and random starts, and in the four-state simulator with ``+seed=2`` or
+with the earlier amount of traffic before the reset, so it depends on the
+cycle in which the reset meets the lane. It is not yet diagnosed. An unknown
+read value of a macro, whose model returns one while its enable is low, may
+reach the lane's control after a core reset in mid-load.
+
+The memory test compares are checked only on fault-free macros, because the
+macro models never return wrong data and the bench may not reach inside the
+design to force it. A compare that never reports an error therefore passes
+every run (see *Mutants* below). The write merge's turns are checked only in
+columns 0 and 2, and the decode overlap only in lanes 0, 2, 4 and 6.
 
 *Resets* gives no delay for ``reg_ack`` after ``reg_rst_n`` asserts. The
 bench lets it stay high for two rising edges of ``reg_clk``, as the core
@@ -186,9 +228,191 @@ behind a synchronizer.
 Run time
 --------
 
-The design simulates at about 6,000 core cycles a second in Verilator, so the
-runs are sized to keep all ten under the 40 seconds that sign-off allows.
-Sign-off's bench check measured 30.9 s for the ten runs together. The
-``traffic``, ``scores``, ``registers``, ``tap`` and ``resets`` runs were also
-run from random flop and variable states and passed. Open failures are listed
-in ``tb/pending``.
+The design simulates at about 6,000 core cycles a second in Verilator, and
+sign-off allows 40 seconds for the ten runs together, measured as the sum of
+their wall-clock times, which grows with the machine's load. The runs were
+shortened where they repeated work, from 188,800 to 159,400 simulated core
+cycles, so that the added checks fit with margin:
+
+* the second batch of ``traffic +seed=2`` takes one frame a stream, and the
+  ``spill`` run three frames behind each other instead of five and two after
+  its core reset instead of three;
+* the traffic phases of ``registers``, ``tap`` and ``scores`` run one frame
+  a stream where they ran two;
+* ``resets`` and ``reset_transfers`` restart with one frame a stream after
+  each reset and queue one frame less before it, and ``reset_transfers``
+  reads CONTROL after every fourth pair of core resets;
+* ``hazards`` checks the beam case over three frames instead of four;
+* ``tap`` tries four unlisted instruction codes instead of six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off run
+     - ten runs before
+     - ten runs after
+   * - ``--only lock,design,bench`` on ``wfst_cluster``
+     - 32.7 s
+     - 29.4 s and 33.0 s
+   * - ``--only lock,design,bench`` on ``wfst_lane``
+     - 31 to 43 s
+     - 32.0 s and 37.0 s
+
+The figures before are the first bench run at ca8257b and the range in
+*Testbench and mutants on the RTL*. The figures after are two runs of each at
+97126eb with uncommitted bench changes, while other jobs kept the machine's
+load between 16 and 40 on its 15 cores. The fewer simulated cycles put the
+ten runs at about 28 s on a machine as quiet as the first run's. The ten runs
+also passed in Verilator from two random starts each, and sign-off's mutant
+check ran them from all ones. No run fails in sign-off's simulator, so
+``tb/pending`` holds nothing.
+
+Coverage
+--------
+
+Sign-off's coverage check counts the lines and branches of the RTL that the
+ten runs reach, with every instance of a module counted once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines before
+     - lines after
+     - branches before
+     - branches after
+   * - ``wfst_cluster``
+     - 99.19% (1,706 of 1,720)
+     - 99.36% (1,717 of 1,728)
+     - 95.57% (691 of 723)
+     - 97.51% (705 of 723)
+   * - ``wfst_lane``
+     - 99.11% (1,114 of 1,124)
+     - 99.11% (1,114 of 1,124)
+     - 96.67% (493 of 510)
+     - 96.67% (493 of 510)
+
+The figures before come from ``signoff run signoff/wfst_cluster.toml --only
+coverage`` and the same for ``signoff/wfst_lane.toml`` at ca8257b, with an
+uncommitted change of the scheduler in the tree (hence its 1,720 lines).
+The figures after come from the same runs at 97126eb with uncommitted bench
+changes. The paused TAP shifts of the ``tap`` run reached the controller's
+Pause and Exit2 states, which were the rest of the cluster's misses outside
+the lane.
+What stays unreached is of three kinds:
+
+* default arms of state machines whose every code is named or unused
+  (``lane_arc_cache``, ``lane_ctrl``, ``lane_frontier``, ``lane_spill``),
+  and the second half-line of the arc cache and fetch, which only
+  ``ARC_LANES`` below 4 uses;
+* saturations that a short run cannot reach: 65,535 arcs or cycles in one
+  stream-frame (``lane_ctrl``), more than 1,023 collisions in one frame
+  (``lane_token_table``), and a token cost past 0xFFFFFF (``lane_arc_unit``),
+  which the cluster's own survivors never reach, since their costs are
+  relative and at most the 16-bit beam;
+* waits and coincidences that the random traffic did not meet: the cache
+  and the spill waiting for an AXI address slot, a reload that starts while
+  the frontier still runs, and two lanes of a column reporting in the same
+  cycle (``cluster_sched``).
+
+The first kind can be excluded with its reason. The others are reachable and
+stay listed.
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic, and a mutant is caught when a run fails or hangs. The last
+recorded runs (*Testbench and mutants on the RTL*) left six survivors on the
+cluster and four on the lane. Each got a test from the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - survivor
+     - what it changes
+     - test that sees it
+   * - ``lane_bist.sv:136``, lane 6
+     - the run flag toggles, so the test takes twice as long and runs
+       before any start
+     - ``tap``: the memory test within 12,000 cycles
+   * - ``lane_bist.sv:131``, lane 0
+     - the engine runs while BIST mode is 0, so entering BIST mode starts a
+       test on functional data
+     - ``tap``: the BIST register reads 0 before the start
+   * - ``arbiter_rr2.sv:24``, write column 0
+     - lane 0 always wins the column's merge
+     - ``hazards``: alternating bursts of lanes 0 and 4
+   * - ``lane_ctrl.sv:114``, lane 2
+     - the next decode waits until the spill of the last one ends
+     - ``hazards``: a miss of the next decode before the older record
+   * - ``lane_ctrl.sv:225``, lane 0
+     - the record's flags follow the next stream-frame once it is dispatched
+     - ``hazards``: the fresh stream's malformed flag
+   * - ``lane_beam.sv:74``, lane 4
+     - the histogram is scanned in another order, so the next beam can
+       come from the wrong bin
+     - ``scores``: record word 6, with beam minimums from 0 to 60 and token
+       targets from 4 to 64 in the random settings
+   * - ``lane_arc_cache.sv:218``, lane 0
+     - a miss with an error response never leaves the fill
+     - ``traffic +errors=1``: the start state's first line answers with an
+       error
+   * - ``lane_token_table.sv:290``, bank 1 of lane 0
+     - an insert into an empty slot counts as a collision
+     - ``hazards`` and ``registers``: the collision bounds
+   * - ``sram_port.sv:88``, a score replica of lane 5
+     - the compare never sees a read
+     - none (below)
+   * - ``sram_test_compare.sv:27``, a tag macro of lane 0
+     - ones in the even data bits go unseen while zeros are expected
+     - none (below)
+
+Each test was first seen to fail on an RTL copy with the mutant written in
+by hand, and sign-off's mutant runs then caught all eight with the final
+bench. The two compare mutants change the
+result only when a macro returns wrong data, which a fault-free model never
+does, and the bench may not reach inside the design to force it. They stay
+survivors. The sign-off runs after the change gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and draw
+     - before
+     - after
+   * - ``wfst_cluster``, all modules
+     - 26 of 30
+     - 28 of 30
+   * - ``wfst_cluster``, control logic
+     - 18 of 20
+     - 20 of 20 (one more proved equivalent)
+   * - ``wfst_lane``, all modules
+     - 28 of 30
+     - 30 of 30 (one more proved equivalent)
+   * - ``wfst_lane``, control logic
+     - 18 of 20
+     - 20 of 20
+
+The figures after come from ``signoff run signoff/wfst_cluster.toml --only
+mutants`` and the same for ``signoff/wfst_lane.toml`` at 97126eb with
+uncommitted bench changes, and they drew the same mutants as before. The
+figures before are those of the run record, at 44caa40 for the cluster and
+e379d64 for the lane.
+
+Other values of ARC_LANES
+-------------------------
+
+``make arc-lanes`` lints the RTL at ``ARC_LANES`` = 2 and 6 with Verilator's
+default warnings, elaborates it with the cells and macros as black boxes,
+and runs ``+test=traffic +seed=2`` at each value in the simulator. It
+changes only a copy of the package under ``build/arc-lanes/``, and a run
+passes when its last verdict is ``BENCH PASS``. The workload run cannot stand
+in, because its 256 one-line states overflow the 128 lines that the arc
+cache keeps at ``ARC_LANES`` = 2. At 97126eb with uncommitted bench
+changes both values linted without a warning, elaborated, and passed their
+run of 24 stream-frames, in 90 s for the whole target from an empty folder.
+The target was also run with ``ARC_LANES_RUN=+test=no_such_run``, which the
+bench reports as an unknown test, and it stopped with an error at the first
+value.

@@ -46,8 +46,10 @@ package wfst_axi;
     int write_latency_max = 8;
     int interleave_percent = 0;
 
-    // accepted reads and answered writes, in handshake order
+    // accepted reads and answered writes, in handshake order, and the IDs
+    // of accepted AWs
     Burst log[$];
+    logic [3:0] aw_order[$];
     int errors;
     longint cycle;
     int reads_open;
@@ -310,6 +312,7 @@ package wfst_axi;
         if (awid[0] && stream_write_open(burst.stream(), 0))
           fail($sformatf("record of stream %0d before its spill was answered", burst.stream()));
         writes_open.push_back(burst);
+        aw_order.push_back(awid);
         writes_pending++;
         while (early_beats.size() > 0 && writes_open.size() > 0)
           take_beat(early_beats.pop_front(), early_lasts.pop_front());

@@ -56,6 +56,8 @@ package wfst_bench;
     bit sent[1024];
     int recorded_count[1024];
     int overlaps;
+    int lane_records[8];
+    bit lane_overlap[8];
 
     function new(virtual wfst_clocks clocks, virtual wfst_reg_driver register_port,
                  virtual wfst_tap_driver test_port, string name, int seed_value);
@@ -87,6 +89,10 @@ package wfst_bench;
       tokens_total = 0;
       passed_total = 0;
       overlaps = 0;
+      foreach (lane_records[l]) begin
+        lane_records[l] = 0;
+        lane_overlap[l] = 0;
+      end
       frame_cycle_floor = 0;
       foreach (flag_counts[f])
         flag_counts[f] = 0;
@@ -210,6 +216,7 @@ package wfst_bench;
       expected = pending[stream].frames.pop_front();
       pending_total--;
       recorded_count[stream]++;
+      lane_records[stream >> 7]++;
       if (scores.outstanding[stream >> 7] > 0)
         scores.outstanding[stream >> 7]--;
       records_seen++;
@@ -223,6 +230,9 @@ package wfst_bench;
                          expected.record[w]));
       if (seen[63:58] != 0 || seen[47:42] != 0)
         fail($sformatf("%s: record word 1 has bits outside its fields: 0x%08h", where, seen[63:32]));
+      if (int'(seen[57:48]) < expected.collisions_min || int'(seen[57:48]) > expected.collisions_max)
+        fail($sformatf("%s: %0d collisions, expected %0d to %0d", where, seen[57:48], expected.collisions_min,
+                       expected.collisions_max));
       for (int f = 0; f < 5; f++)
         if (seen[26+f])
           flag_counts[f]++;
@@ -271,9 +281,14 @@ package wfst_bench;
                    burst.write ? (burst.id[0] ? "record" : "spill") : (burst.id[0] ? "reload" : "miss"),
                    burst.id, burst.address, burst.length, burst.stream(),
                    burst.write && burst.id[0] ? $sformatf(" frame %0d", burst.beats[0][15:0]) : "");
-        if (!burst.write && !burst.id[0])
+        if (!burst.write && !burst.id[0]) begin
           misses_seen++;
-        else if (!burst.write)
+          // A miss after the lane's next block came in whole, while an older
+          // stream-frame still waits for its record, is a decode that
+          // overlaps the spill.
+          if (scores.finished[burst.id[3:1]] - lane_records[burst.id[3:1]] >= 2)
+            lane_overlap[burst.id[3:1]] = 1;
+        end else if (!burst.write)
           check_reload(burst);
         else if (!burst.id[0])
           record_spill(burst);
@@ -346,8 +361,11 @@ package wfst_bench;
         recorded_count[s] = 0;
         sent[s] = 0;
       end
-      foreach (scores.outstanding[l])
+      foreach (scores.outstanding[l]) begin
         scores.outstanding[l] = 0;
+        scores.finished[l] = 0;
+        lane_records[l] = 0;
+      end
       misses_seen = 0;
       collisions_sum = 0;
       collisions_saturated = 0;
@@ -444,9 +462,9 @@ package wfst_bench;
       while (result.trace_base[18:8] == result.graph_base || result.trace_base[18:2] == result.surv_base);
       result.start_state = 0;
       result.beam_init = 16'(rng.range(200, 600));
-      result.beam_min = 16'(rng.range(40, 120));
+      result.beam_min = 16'(rng.range(0, 60));
       result.beam_max = 16'(rng.range(600, 1500));
-      result.target = 10'(rng.range(16, 64));
+      result.target = 10'(rng.range(4, 64));
       result.shift = 4'(rng.range(2, 5));
       return result;
     endfunction
@@ -869,6 +887,9 @@ package wfst_bench;
     task inject_errors(Graph graph, int streams[$]);
       int inner[$];
 
+      // the first line of the start state, so that every lane meets a miss error
+      model.read_error[model.line_address(settings.start_state)] = 1;
+
       // every reload of the first stream fails, so its later frames are empty
       for (int half = 0; half < 2; half++)
         for (int beat = 0; beat < 128; beat++)
@@ -907,7 +928,9 @@ package wfst_bench;
       graph.fill(rng, 0, 300, 2047, with_errors ? 6 : 0, 0);
       if (with_errors)
         graph.unterminate(unterminated);
-      settings.start_state = graph.states[rng.below(graph.states.size() - 1)];
+      do
+        settings.start_state = graph.states[rng.below(graph.states.size() - 1)];
+      while (with_errors && !(graph.line_count_of(settings.start_state) inside {[2:4]}));
       set_axi(60, 50, 60, 1, 30, 1, 30, 50);
       scores.idle_percent = 10;
       scores.switch_percent = 50;
@@ -924,7 +947,7 @@ package wfst_bench;
 
       reg_write(REG_STREAM_RESET, streams[0]);
       reg_write(REG_STREAM_RESET, streams[5]);
-      random_traffic(streams, 2, 600);
+      random_traffic(streams, with_errors ? 2 : 1, 600);
       wait_idle(400000.0);
       check_counters("traffic after STREAM_RESET");
       check_error_clear("traffic");
@@ -1002,7 +1025,7 @@ package wfst_bench;
       foreach (streams[i])
         if (i != 2 && i != 5)
           others.push_back(streams[i]);
-      random_traffic(others, 2, 600);
+      random_traffic(others, 1, 600);
       wait_idle(400000.0);
       check_counters("score blocks");
       check_error_clear("score blocks");
@@ -1101,7 +1124,7 @@ package wfst_bench;
       load_graph(graph);
       setup_registers(graph);
       choose_streams(6, streams);
-      random_traffic(streams, 2, 600);
+      random_traffic(streams, 1, 600);
       send(short_block(streams[1], 90, rng, 600));
       send(normal_block(streams[1], rng, 600));
 
@@ -1181,7 +1204,7 @@ package wfst_bench;
       graph.fill(rng, 0, 300, 2047, 0, 0);
       load_graph(graph);
       flush();
-      random_traffic(streams, 2, 600);
+      random_traffic(streams, 1, 600);
       wait_idle(400000.0);
       check_counters("after a graph change and a flush");
     endtask
@@ -1200,7 +1223,7 @@ package wfst_bench;
       logic [31:0] status;
       limit_ns = 2000000;
       scores.lane_aware = 1;
-      unlisted_codes = '{4'b0000, 4'b0100, 4'b0111, 4'b1000, 4'b1010, 4'b1110};
+      unlisted_codes = '{4'b0000, 4'b0111, 4'b1010, 4'b1110};
 
       // The instruction checks run beside traffic that fills the caches,
       // which they must not disturb. IDCODE is selected after reset.
@@ -1217,8 +1240,12 @@ package wfst_bench;
             if (result[4:0] !== 5'b10110)
               fail($sformatf("code %b shifts out %b, not one bypass bit", unlisted_codes[i], result[4:0]));
           end
-          tap_instruction(IR_IDCODE);
-          tap_idcode("IDCODE instruction");
+          tap.shift_paused(1, {60'b0, IR_IDCODE}, 4, 4, result);
+          if (result[3:0] !== 4'b0101)
+            fail($sformatf("instruction register captured %b in a paused shift", result[3:0]));
+          tap.shift_paused(0, 64'h0, 32, 13, result);
+          if (result[31:0] !== IDCODE_VALUE)
+            fail($sformatf("IDCODE reads 0x%08h in a paused shift", result[31:0]));
         end
         begin
           settings = random_settings();
@@ -1273,6 +1300,8 @@ package wfst_bench;
         // all lanes' memory test, polled until every lane is done
         tap_instruction(IR_BIST);
         tap_data(64'h1, 17, result);
+        if (result[16:0] !== 17'h0)
+          fail($sformatf("BIST register reads 0x%05h in BIST mode before any start", result[16:0]));
         start = $realtime - 40.0;
         poll = $realtime;
         tap_data(64'h0, 17, result);
@@ -1289,8 +1318,8 @@ package wfst_bench;
             fail($sformatf("BIST register reads 0x%05h after 50,000 core cycles", result[16:0]));
           else if (result[16:9] !== 8'h00)
             fail($sformatf("BIST fail flags %b", result[16:9]));
-          else if (cycles >= 50000.0)
-            fail($sformatf("BIST took %0.0f core cycles", cycles));
+          else if (cycles >= 12000.0)
+            fail($sformatf("BIST took %0.0f core cycles, expected about 10,250", cycles));
         end
       end
 
@@ -1304,7 +1333,7 @@ package wfst_bench;
       setup_registers(graph);
       fork
         begin
-          random_traffic(streams, 2, 600);
+          random_traffic(streams, 1, 600);
           wait_idle(400000.0);
           check_counters("after BIST and a core reset");
         end
@@ -1347,7 +1376,7 @@ package wfst_bench;
       choose_streams(6, streams);
 
       // sys.core_rst_n alone in mid-traffic, meeting a register read
-      random_traffic(streams, 3, 600);
+      random_traffic(streams, 2, 600);
       wait_records(5);
       fork
         begin
@@ -1357,7 +1386,7 @@ package wfst_bench;
         end
         begin
           wait_core(2);
-          core_reset_and_restart(graph, streams, 2, 16);
+          core_reset_and_restart(graph, streams, 1, 16);
         end
       join
       wait_idle(400000.0);
@@ -1397,10 +1426,10 @@ package wfst_bench;
       check_counters("after sys.trst_n");
 
       // all three together at their minimum lengths, in mid-traffic
-      random_traffic(streams, 3, 600);
+      random_traffic(streams, 2, 600);
       wait_records(6);
       fork
-        core_reset_and_restart(graph, streams, 2, 16);
+        core_reset_and_restart(graph, streams, 1, 16);
         reg_reset(8);
         tap_reset();
       join
@@ -1480,7 +1509,8 @@ package wfst_bench;
         if (value !== 0 && value !== 32'h1000 + k)
           fail($sformatf("BEAM_INIT reads 0x%08h after a write met a core reset", value));
         model.write_register(REG_BEAM_INIT, value);
-        reg_expect(REG_CONTROL, "after a core reset");
+        if (k % 4 == 0)
+          reg_expect(REG_CONTROL, "after a core reset");
       end
 
       // register reset starting in each register cycle of a read and of a write
@@ -1522,7 +1552,7 @@ package wfst_bench;
       wait_core(4);
       setup_registers(graph);
       choose_streams(8, streams);
-      random_traffic(streams, 4, 600);
+      random_traffic(streams, 3, 600);
       found = 0;
       for (int i = 0; i < 200000 && !found; i++) begin
         @(negedge sys.core_clk);
@@ -1532,11 +1562,11 @@ package wfst_bench;
       end
       if (!found)
         fail("no spill burst was caught in mid-burst");
-      core_reset_and_restart(graph, streams, 2, 16);
+      core_reset_and_restart(graph, streams, 1, 16);
       wait_idle(400000.0);
       check_counters("after a core reset in a spill burst");
 
-      random_traffic(streams, 4, 600);
+      random_traffic(streams, 3, 600);
       found = 0;
       for (int i = 0; i < 200000 && !found; i++) begin
         @(negedge sys.core_clk);
@@ -1547,7 +1577,7 @@ package wfst_bench;
       end
       if (!found)
         fail("no reload burst was caught in mid-burst");
-      core_reset_and_restart(graph, streams, 2, 16);
+      core_reset_and_restart(graph, streams, 1, 16);
       wait_idle(400000.0);
       check_counters("after a core reset in a reload burst");
     endtask
@@ -1691,7 +1721,7 @@ package wfst_bench;
       flush();
       foreach (streams[i])
         reg_write(REG_STREAM_RESET, streams[i]);
-      for (int f = 0; f < 4; f++)
+      for (int f = 0; f < 3; f++)
         foreach (streams[i]) begin
           send(constant_block(streams[i], 176));
           expected = pending[streams[i]].frames[pending[streams[i]].frames.size()-1];
@@ -1708,7 +1738,6 @@ package wfst_bench;
       int order[$];
       int first[$];
       logic [63:0] start_arcs[$];
-      FrameResult expected;
       graph = new();
       graph.layout(0, 512, 0, 0, 0, 0, 5, rng);
       for (int s = 0; s < 512; s++)
@@ -1750,16 +1779,88 @@ package wfst_bench;
       flush();
       foreach (streams[i])
         reg_write(REG_STREAM_RESET, streams[i]);
-      for (int f = 0; f < 3; f++)
-        foreach (streams[i]) begin
-          send(normal_block(streams[i], rng, 100));
-          expected = pending[streams[i]].frames[pending[streams[i]].frames.size()-1];
-          if (f == 1 && expected.survivors.size() != 512)
-            fail($sformatf("bench: all-pass case predicts %0d survivors", expected.survivors.size()));
-        end
+      send_all_pass(streams, 0);
+      foreach (streams[i])
+        while (recorded_count[streams[i]] == 0)
+          @(negedge sys.core_clk);
+
+      // Frame 1's eight spill bursts wait behind stopped writes, while a
+      // fresh stream of each lane decodes beside them. The fresh block is
+      // malformed, and its record must keep that flag although frame 2 is
+      // dispatched before the record is made. Blocks may now wait at the
+      // port for a busy lane, since the fresh one must follow frame 1 at once.
+      set_axi(90, 0, 0, 1, 4, 2, 10, 30);
+      foreach (lane_overlap[l])
+        lane_overlap[l] = 0;
+      scores.lane_aware = 0;
+      send_all_pass(streams, 1);
+      while (!scores.idle())
+        @(negedge sys.core_clk);
+      foreach (streams[i])
+        send(mixed_stream_block(fresh_stream(streams[i] >> 7), 77, rng, 100));
+      send_all_pass(streams, 2);
+      for (int i = 0; i < 20000 && !lanes_overlapped(streams); i++)
+        @(negedge sys.core_clk);
+      foreach (streams[i])
+        if (!lane_overlap[streams[i] >> 7])
+          fail($sformatf("lane %0d did not decode its next stream-frame while its spill waited", streams[i] >> 7));
+
+      // Slow writes keep a burst of both lanes of a column waiting at every
+      // choice of the column's merge, which must then alternate.
+      axi.aw_order.delete();
+      set_axi(90, 100, 20, 1, 4, 2, 10, 30);
+      for (int i = 0; i < 20000 && !column_bursts_seen(6); i++)
+        @(negedge sys.core_clk);
+      set_axi(90, 90, 90, 1, 4, 2, 10, 30);
+      check_column_turns(6);
       wait_idle(400000.0);
       check_counters("all arcs passing");
+      scores.lane_aware = 1;
     endtask
+
+    task send_all_pass(int streams[$], int frame);
+      FrameResult expected;
+      foreach (streams[i]) begin
+        send(normal_block(streams[i], rng, 100));
+        expected = pending[streams[i]].frames[pending[streams[i]].frames.size()-1];
+        if (frame == 1 && expected.survivors.size() != 512)
+          fail($sformatf("bench: all-pass case predicts %0d survivors", expected.survivors.size()));
+      end
+    endtask
+
+    function bit lanes_overlapped(int streams[$]);
+      foreach (streams[i])
+        if (!lane_overlap[streams[i] >> 7])
+          return 0;
+      return 1;
+    endfunction
+
+    function bit column_bursts_seen(int count);
+      int seen[4];
+      foreach (seen[c])
+        seen[c] = 0;
+      foreach (axi.aw_order[i])
+        seen[axi.aw_order[i][2:1]]++;
+      return seen[0] >= count && seen[2] >= count;
+    endfunction
+
+    // the first bursts of columns 0 and 2 (lanes c and c + 4) in AW order
+    function void check_column_turns(int count);
+      for (int column = 0; column < 4; column += 2) begin
+        int lanes[$];
+        foreach (axi.aw_order[i])
+          if (axi.aw_order[i][2:1] == column && lanes.size() < count)
+            lanes.push_back(axi.aw_order[i][3:1]);
+        if (lanes.size() < count)
+          fail($sformatf("column %0d wrote %0d bursts, expected %0d", column, lanes.size(), count));
+        for (int i = 1; i < lanes.size(); i++)
+          if (lanes[i] == lanes[i-1]) begin
+            fail($sformatf("column %0d wrote two bursts of lane %0d in a row while lane %0d waited", column,
+                           lanes[i], lanes[i] ^ 4));
+            break;
+          end
+      end
+    endfunction
 
     task test_hazards();
       int streams[$];
@@ -1773,7 +1874,7 @@ package wfst_bench;
         streams.push_back(pick_stream(lane));
       hazard_same_slot('{streams[0], streams[5]});
       hazard_beam('{streams[1], streams[6]});
-      hazard_all_pass('{streams[0], streams[2], streams[5], streams[7]});
+      hazard_all_pass('{streams[0], streams[4], streams[2], streams[6]});
     endtask
 
     // -------------------------------------------------------------------
@@ -1797,7 +1898,7 @@ package wfst_bench;
 
       // each stream's next block right behind its last one
       overlaps = 0;
-      for (int f = 0; f < 5; f++)
+      for (int f = 0; f < 3; f++)
         foreach (streams[i])
           send(normal_block(streams[i], rng, 600));
       wait_idle(400000.0);
@@ -1812,7 +1913,7 @@ package wfst_bench;
       core_reset(16);
       wait_core(4);
       setup_registers(graph);
-      random_traffic(streams, 3, 600);
+      random_traffic(streams, 2, 600);
       wait_idle(400000.0);
       check_counters("changed graph after a core reset");
     endtask

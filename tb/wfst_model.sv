@@ -147,6 +147,8 @@ package wfst_model;
     bit arc_format;
     bit score_format;
     bit empty;
+    int collisions_min;
+    int collisions_max;
 
     function int lane();
       return stream >> 7;
@@ -379,6 +381,53 @@ package wfst_model;
       return result[15:0];
     endfunction
 
+    // Bounds of the record's collision count. Any token may pass the late
+    // running minimum, and every token within the exact threshold passes. A
+    // slot that sees k states within the threshold counts at least k - 1
+    // collisions, and one that can see n tokens of two or more states counts
+    // at most n - 1, since its first insert meets an empty slot.
+    function void collision_bounds(token_t generated[$], logic [23:0] threshold, FrameResult result);
+      int reached[SLOTS];
+      logic [23:0] first_state[SLOTS];
+      bit mixed[SLOTS];
+      int kept_states[SLOTS];
+      bit kept_seen[longint];
+      result.collisions_min = 0;
+      result.collisions_max = 0;
+      for (int i = 0; i < SLOTS; i++) begin
+        reached[i] = 0;
+        mixed[i] = 0;
+        kept_states[i] = 0;
+      end
+      foreach (generated[g]) begin
+        int slot;
+        logic [23:0] state;
+        longint key;
+        state = generated[g][23:0];
+        slot = slot_of(state);
+        if (reached[slot] == 0)
+          first_state[slot] = state;
+        else if (state != first_state[slot])
+          mixed[slot] = 1;
+        reached[slot]++;
+        key = longint'(slot) * 64'h100_0000 + longint'(state);
+        if (generated[g][47:24] <= threshold && !kept_seen.exists(key)) begin
+          kept_seen[key] = 1;
+          kept_states[slot]++;
+        end
+      end
+      for (int i = 0; i < SLOTS; i++) begin
+        if (kept_states[i] > 1)
+          result.collisions_min += kept_states[i] - 1;
+        if (mixed[i])
+          result.collisions_max += reached[i] - 1;
+      end
+      if (result.collisions_min > 1023)
+        result.collisions_min = 1023;
+      if (result.collisions_max > 1023)
+        result.collisions_max = 1023;
+    endfunction
+
     // One stream-frame, in dispatch order. Returns null and sets problem
     // when the bench gave the model something it cannot predict.
     function FrameResult decode(ScoreBlock block);
@@ -513,6 +562,7 @@ package wfst_model;
             slot_valid[slot] = 1;
           end
         end
+        collision_bounds(generated, threshold, result);
       end
 
       // step 6: survivors in slot order, relative to the best cost

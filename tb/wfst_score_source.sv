@@ -26,8 +26,9 @@ package wfst_scores;
     bit lane_aware = 0;
     int outstanding[8];
 
-    // blocks whose first beat was taken, for the bench
+    // blocks whose first beat was taken, and blocks sent whole, for the bench
     ScoreBlock started[$];
+    int finished[8];
     longint beats;
     longint cycle;
 
@@ -40,8 +41,10 @@ package wfst_scores;
 
     function new(bit [63:0] seed);
       rng = new(seed);
-      foreach (outstanding[l])
+      foreach (outstanding[l]) begin
         outstanding[l] = 0;
+        finished[l] = 0;
+      end
       beats = 0;
       cycle = 0;
       clear();
@@ -123,6 +126,7 @@ package wfst_scores;
           started.push_back(active[current]);
         position[current]++;
         if (position[current] == active[current].data.size()) begin
+          finished[active[current].lane()]++;
           active.delete(current);
           position.delete(current);
         end

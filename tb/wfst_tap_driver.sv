@@ -153,6 +153,37 @@ interface wfst_tap_driver (
     cycle(0, 0, ignored);
   endtask
 
+  // The same through Capture, Exit1, Pause and Exit2 into the shift, with
+  // a pause after bit pause_at - 1, or before Update when pause_at is count.
+  task automatic shift_paused(input bit instruction, input logic [63:0] value, input int count, input int pause_at,
+                              output logic [63:0] result);
+    logic ignored;
+    logic bit_out;
+    result = '0;
+    cycle(1, 0, ignored);
+    if (instruction)
+      cycle(1, 0, ignored);
+    cycle(0, 0, ignored);
+    cycle(1, 0, ignored);
+    cycle(0, 0, ignored);
+    cycle(0, 0, ignored);
+    cycle(1, 0, ignored);
+    cycle(0, 0, ignored);
+    for (int i = 0; i < count; i++) begin
+      cycle(i == count - 1 || i == pause_at - 1, value[i], bit_out);
+      result[i] = bit_out;
+      if (i == pause_at - 1) begin
+        cycle(0, 0, ignored);
+        cycle(0, 0, ignored);
+        cycle(1, 0, ignored);
+        if (i < count - 1)
+          cycle(0, 0, ignored);
+      end
+    end
+    cycle(1, 0, ignored);
+    cycle(0, 0, ignored);
+  endtask
+
   task automatic idle(input int count);
     logic ignored;
     repeat (count)

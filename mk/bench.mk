@@ -1,0 +1,58 @@
+# The RTL at both ends of the accepted ARC_LANES range: lint, elaboration and a short bench run
+
+.PHONY: arc-lanes
+
+# The workload run assumes that its 256 one-line states fit the arc cache,
+# which holds 128 lines at ARC_LANES = 2, so random traffic is run instead.
+ARC_LANES_VALUES := 2 6
+ARC_LANES_RUN ?= +test=traffic +seed=2
+ARC_LANES_DIR := build/arc-lanes
+
+BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_MODELS := $(sort $(wildcard models/*.sv))
+BENCH_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+arc_lanes_rtl = $(patsubst rtl/wfst_pkg.sv,$(ARC_LANES_DIR)/$(1)/wfst_pkg.sv,$(BENCH_RTL))
+
+# $(1) value of ARC_LANES
+define arc_lanes_rules
+$(ARC_LANES_DIR)/$(1)/wfst_pkg.sv: rtl/wfst_pkg.sv
+	@mkdir -p $$(@D)
+	sed 's/^\(  localparam int ARC_LANES = \)[0-9]*;/\1$(1);/' $$< > $$@
+	grep -q '^  localparam int ARC_LANES = $(1);' $$@
+
+# The kit's cell models carry specify blocks and no timescale, which are the
+# only warnings at the planned value, so every other warning fails.
+$(ARC_LANES_DIR)/$(1)/lint.log: $(ARC_LANES_DIR)/$(1)/wfst_pkg.sv $(BENCH_RTL) $(BENCH_MODELS)
+	verilator --lint-only -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module wfst_cluster \
+	  $(call arc_lanes_rtl,$(1)) $(BENCH_MODELS) $(BENCH_CELLS) > $$@.new 2>&1 || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+
+# cells and macros as black boxes from their Liberty views
+$(ARC_LANES_DIR)/$(1)/elaborate.log: $(ARC_LANES_DIR)/$(1)/wfst_pkg.sv $(BENCH_RTL)
+	TMPDIR=/tmp yosys -p "read_liberty -lib $(SLOW_LIBS) $(LANE_MACRO_LIBS); \
+	  read_slang --top wfst_cluster $(call arc_lanes_rtl,$(1)); hierarchy -check -top wfst_cluster; stat" \
+	  > $$@.new 2>&1 || { tail -n 20 $$@.new; exit 1; }
+	mv $$@.new $$@
+
+$(ARC_LANES_DIR)/$(1)/bench.f: $(ARC_LANES_DIR)/$(1)/lint.log $(BENCH_TB)
+	printf '%s\n' $(BENCH_CELLS) $(BENCH_MODELS) $(call arc_lanes_rtl,$(1)) $(BENCH_TB) > $$@
+
+# A run passes as in sign-off: its last verdict is BENCH PASS, and no BENCH
+# FAIL was printed. The simulator's own exit code counts as well.
+$(ARC_LANES_DIR)/$(1)/run.log: $(ARC_LANES_DIR)/$(1)/bench.f FORCE
+	$$(call simulate,$$<,wfst_tb,$(ARC_LANES_RUN) +period_ns=0.909) > $$@.new 2>&1 \
+	  || { tail -n 20 $$@.new; echo "ARC_LANES = $(1): the simulator failed, see $$@.new"; exit 1; }
+	@grep -E '^(ERROR|FIGURE)' $$@.new | head -n 20
+	@! grep -q '^BENCH FAIL' $$@.new && [ "$$$$(grep -E '^BENCH (PASS|FAIL)' $$@.new | tail -n 1)" = "BENCH PASS" ] \
+	  || { echo "ARC_LANES = $(1): $(ARC_LANES_RUN) failed, see $$@.new"; exit 1; }
+	@mv $$@.new $$@
+	@echo "ARC_LANES = $(1): $(ARC_LANES_RUN) passed"
+endef
+$(foreach value,$(ARC_LANES_VALUES),$(eval $(call arc_lanes_rules,$(value))))
+
+# one value after the other, since each run takes the four threads
+.NOTPARALLEL: arc-lanes
+arc-lanes: $(foreach value,$(ARC_LANES_VALUES),$(ARC_LANES_DIR)/$(value)/elaborate.log $(ARC_LANES_DIR)/$(value)/run.log)
