@@ -245,7 +245,7 @@ build/signoff-function/%.done: FORCE
 	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff-function/$*
 	@touch $@
 
-ci: function all reports check-floorplan check-route early
+ci: function arc-lanes all reports check-floorplan check-route early eqcheck
 
 # sign-off of every level from its routed layout, lane first, then the
 # project's own checks of what the command does not measure. Every step runs,
