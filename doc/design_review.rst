@@ -26,8 +26,9 @@ marked planned.
        youngest match winning. The older row compares are made a cycle early,
        so only the distance-one compare and select stay in the one-cycle loop.
      - bench run ``hazards`` (one slot at distances 1, 2 and 3, both cost
-       orders, every bank), model comparison in every run, the lane's placed
-       timing of the loop (planned)
+       orders, every bank), model comparison in every run, the lane's routed
+       sign-off timing (run signoff-lane-1: the loop meets setup, and the only
+       misses are input-port paths of up to 3.9 ps)
    * - 2
      - With beam 10.0 and every continuation at 11.5 or more, a prune against
        the beam alone drops every token and the stream ends, although the
@@ -69,8 +70,9 @@ marked planned.
        away from the centre, and the strip is sized from a count of the
        widest cut at 65% of the M4 and M6 tracks (Greenfield-WFST plan, Strip
        height from the widest cut).
-     - the top's global route, congestion map and overflow (planned, recorded
-       in runs)
+     - the top's global route, congestion map and overflow (runs route-top-1
+       to route-top-4 in the routing record: the strip routes, and the
+       channels overflowed until they lost their rows)
    * - 6
      - At power-up ``trst_n`` is low and TCK is parked, so a synchronized TAP
        reset never happens. A random test-mode bit then switches the macro
@@ -80,7 +82,8 @@ marked planned.
        register use asynchronous set/reset flops cleared by ``trst_n``. The
        test-control register also clears in Test-Logic-Reset.
      - bench run ``resets`` (``trst_n`` with TCK stopped, then traffic), the
-       four-state reset simulation (planned)
+       four-state reset simulation ``make reset-sim`` (RTL and the placed
+       netlist)
    * - 7
      - A registered ``scan_en`` loads 1 at the first shift edge and its chain
        neighbour's bit at the next, so the lane leaves shift in mid-load. Case
@@ -89,8 +92,9 @@ marked planned.
      - ``scan_en`` and the static test inputs enter the lane unregistered,
        buffered (``scan_en`` by its own tree), outside the chains, and held by
        case analysis at the pins.
-     - scan shift simulation on the final netlist (planned), sign-off of the
-       shift and capture constraints (planned)
+     - scan shift simulation ``make scan-sim`` (72 chains on the placed
+       netlists), sign-off of the shift and capture constraints (the lane's
+       timing audit did not finish in signoff-lane-1)
    * - 8
      - ``core_rst_n`` asserts after a spill's AW and six of its 16 W beats.
        The fabric is still owed ten beats, which another lane's spill then
@@ -128,14 +132,15 @@ marked planned.
        another keeps a 3.5 µm escape channel routed out over the front column
        on M5 and M6.
      - floorplan check (``make check-floorplan``), the lane's global route
-       overflow (planned)
+       (route-lane-1: no gcell edge without free tracks, no router marker)
    * - 12
      - At ``ARC_LANES`` of 3, 5 or 6 the low hash bits cannot select a bank,
        and a four-arc line no longer maps one arc to a bank.
      - minor
      - Banks are selected modulo ``ARC_LANES``, a line stays four arcs, and
        the plan gives the mapping at every value.
-     - lint and elaboration of the RTL at ``ARC_LANES`` 2 to 6 (planned)
+     - ``make arc-lanes`` in CI (lint, elaboration and one bench run at
+       ``ARC_LANES`` 2 and 6)
    * - 13
      - If the scheduler dispatches streams in its own order, a lane can wait
        for a block that sits behind another lane's beats, which deadlocks the
