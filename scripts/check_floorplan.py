@@ -80,7 +80,9 @@ def read_def(path):
             statement += line
             if line.rstrip().endswith(";"):
                 name = statement.split()[1]
-                design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
+                # the connections come before any wiring of a routed net
+                connections = re.split(r"\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD|USE|SOURCE)\b", statement)[0]
+                design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
                 statement = ""
         elif section == "COMPONENTS":
             statement += line
@@ -465,8 +467,8 @@ def main():
     scan = [n for n, m, *_ in design["components"] if m.startswith("SDFH")]
     check("scan flops", not plain and bool(scan), f"{len(scan)} scan flops, {len(plain)} plain flops left"
           + (f", such as {plain[0]}" if plain else ""))
-    # threshold mix of the standard cells, taps aside
-    cells = [m for _, m, *_ in design["components"] if not masters[m]["block"] and not m.startswith("TAPCELL")]
+    # threshold mix of the standard cells, taps, fillers and decaps aside
+    cells = [m for _, m, *_ in design["components"] if not masters[m]["block"] and not m.startswith(("TAPCELL", "FILLER", "DECAP"))]
     slvt = sum(1 for m in cells if m.endswith("_SL"))
     check("SLVT share", slvt <= SLVT_SHARE * len(cells),
           f"{slvt} of {len(cells)} cells ({100 * slvt / max(len(cells), 1):.1f}%), at most {100 * SLVT_SHARE:.0f}%")
