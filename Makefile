@@ -197,7 +197,10 @@ reports: $(REPORTS)
 build/%/5_place.png: build/%/5_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$($*_LEFS)" FLOW_DEF=$< FLOW_OUT=$@ FLOW_RESOLUTION=0.2 \
 	  openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(basename $@).picture.log 2>&1
-pictures: $(foreach level,$(LEVELS),build/$(level)/5_place.png)
+build/%/final.png: build/%/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$($*_LEFS)" FLOW_DEF=$< FLOW_OUT=$@ FLOW_RESOLUTION=0.5 \
+	  openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(basename $@).picture.log 2>&1
+pictures: $(foreach level,$(LEVELS),build/$(level)/5_place.png build/$(level)/final.png)
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
