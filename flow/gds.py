@@ -3,6 +3,7 @@
 # Run as: klayout -zz -r flow/gds.py -rd tech=LYT -rd def=DEF -rd lefs="A B" -rd cells="X.gds Y.gds"
 #   -rd empty=REGEX -rd out=OUT.gds
 
+import os
 import re
 import pya
 
@@ -10,7 +11,8 @@ technology = pya.Technology()
 technology.load(globals()["tech"])
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = globals()["lefs"].split()
+# The reader takes relative LEF paths from the DEF's folder.
+config.lef_files = [os.path.abspath(path) for path in globals()["lefs"].split()]
 config.read_lef_with_def = False
 
 # Cells with a layout of their own come from their GDS, the rest from LEF.
@@ -39,7 +41,7 @@ for cell in layout.each_cell():
         continue
     if empty.fullmatch(cell.name):
         cell.clear()
-    elif cell.is_library_cell() or cell.child_cells() == 0:
+    elif cell.is_empty():
         missing.append(cell.name)
 
 layout.write(globals()["out"])

@@ -29,7 +29,7 @@ foreach {kind where} $kinds {
 
 # An unconstrained endpoint or any other gap in the constraints stops the flow.
 set check [open $report.check]
-set gaps [string trim [read $check]]
+set gaps [string trim [regsub -all -line {^\[INFO .*$} [read $check] ""]]
 close $check
 if {$gaps ne ""} {
   puts $gaps
