@@ -106,3 +106,47 @@ Hold, overflow and DRC are not measured before clock trees and routing.
      - 
      - 
      - Testbench and mutants on the RTL
+   * - route-lane-1
+     - 6d43572
+     - lane
+     - routed, GDS, abstract
+     - -8.0
+     - -620.8
+     - +11.0 (fast)
+     - none (7 edges over adjusted capacity, free tracks left)
+     - 0
+     - 11,228 (8.49% hold buffers)
+     - Clock trees and routing of both levels
+   * - signoff-lane-1
+     - f351a63 (layout of route-lane-1)
+     - lane
+     - sign-off, all checks
+     - -3.9
+     - -25.7
+     - +10.5
+     -
+     - 0 router markers
+     - 11,501
+     - Clock trees and routing of both levels
+   * - route-top-1 to route-top-3
+     - 6d43572 to a866f20
+     - cluster
+     - global route, stopped
+     -
+     -
+     -
+     - channels (see record)
+     -
+     -
+     - Clock trees and routing of both levels
+   * - route-top-4
+     - 83bed0d, lane of route-lane-1
+     - cluster
+     - routed, GDS
+     - -166.4 (one scan path; registers 0.0)
+     - -166.4
+     - +21.9 (slow)
+     - none
+     - 0
+     -
+     - Clock trees and routing of both levels
