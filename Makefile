@@ -241,11 +241,11 @@ early: build/wfst_lane/5_place.def build/wfst_cluster/5_place.def
 	signoff run signoff/wfst_cluster.toml --early build/wfst_cluster/5_place.def
 
 # sign-off's function checks of each level: the lock, the design, every
-# bench run on the RTL, and the mutants
+# bench run on the RTL, the mutants, and line and branch coverage
 function: $(foreach level,$(LEVELS),build/signoff-function/$(level).done)
 build/signoff-function/%.done: FORCE
 	@mkdir -p $(@D)
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff-function/$*
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/signoff-function/$*
 	@touch $@
 
 ci: function arc-lanes all reports check-floorplan check-route early eqcheck
