@@ -197,8 +197,11 @@ reports: $(REPORTS)
 build/%/5_place.png: build/%/5_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$($*_LEFS)" FLOW_DEF=$< FLOW_OUT=$@ FLOW_RESOLUTION=0.2 \
 	  openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(basename $@).picture.log 2>&1
+# microns a pixel, for pictures of about 400 pixels across
+wfst_lane_PICTURE_RESOLUTION = 0.5
+wfst_cluster_PICTURE_RESOLUTION = 1.5
 build/%/final.png: build/%/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$($*_LEFS)" FLOW_DEF=$< FLOW_OUT=$@ FLOW_RESOLUTION=0.5 \
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$($*_LEFS)" FLOW_DEF=$< FLOW_OUT=$@ FLOW_RESOLUTION=$($*_PICTURE_RESOLUTION) \
 	  openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(basename $@).picture.log 2>&1
 pictures: $(foreach level,$(LEVELS),build/$(level)/5_place.png build/$(level)/final.png)
 
