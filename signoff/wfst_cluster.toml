@@ -63,3 +63,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, between the top's segments and the lanes, between clocks, and where placement split a long stitch"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arburst", "axi_arsize", "axi_awburst", "axi_awsize", "axi_wstrb"]
+reason = "every burst is INCR of whole 32-byte beats with every byte written, as the interface specification fixes them"
