@@ -12,8 +12,10 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # technology LEF's density rules for M5 (DRT-9890); density is left to
 # sign-off's DRC deck. The kit's technology LEF has no antenna rules, which
 # the repair after routing reports (ANT-9700). Writing the top's netlist
-# renames the nets of the scan outputs (STA-3592).
-LAYOUT = laypnr --no-guess --allow STA-9716,STA-3793,STA-1122,DRT-9890,ANT-9700,STA-3592 -exit -no_splash -threads $(THREADS)
+# renames the nets of the scan outputs (STA-3592). The top's timing view
+# leaves out the setup exception through the lanes' scan inputs, which only
+# makes the view stricter (LPN-0006).
+LAYOUT = laypnr --no-guess --allow STA-9716,STA-3793,STA-1122,DRT-9890,ANT-9700,STA-3592,LPN-0006 -exit -no_splash -threads $(THREADS)
 
 # the simulator, for the gate-level runs
 SIMULATE = poppy
