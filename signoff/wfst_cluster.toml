@@ -68,3 +68,52 @@ reason = "lockup latches of the scan chains, between the top's segments and the 
 what = "constant_output"
 names = ["axi_arburst", "axi_arsize", "axi_awburst", "axi_awsize", "axi_wstrb"]
 reason = "every burst is INCR of whole 32-byte beats with every byte written, as the interface specification fixes them"
+
+# clock-domain crossings, as the top's description gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "u_regs.request", "u_test.g_column[*].done_q", "u_test.g_column[*].fail_q", "u_test.start_toggle"]
+reason = "the register port's four-phase request and acknowledge, the lanes' BIST done and fail flags, and the BIST start toggle, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_addr", "u_regs.hold_we", "u_regs.hold_wdata"]
+to = ["u_regs.core_addr", "u_regs.core_we", "u_regs.core_wdata"]
+reason = "a register access is held in reg_clk until its acknowledge and taken into core_clk when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_hold"]
+to = ["u_regs.reg_rdata"]
+reason = "read data are held in core_clk until the request falls and taken into reg_clk when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_test.u_core_reset.meta_q", "u_test.u_core_reset.sync_q"]
+modes = ["func", "bist"]
+reason = "the core reset's synchronizer: asynchronous assertion, two-stage release"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_test.u_reg_reset.meta_q", "u_test.u_reg_reset.sync_q"]
+modes = ["func", "bist"]
+reason = "the register reset's synchronizer: asynchronous assertion, two-stage release"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_test.u_core_reset.out_q"]
+modes = ["func", "bist"]
+reason = "the reset bypass selects the pin at the synchronizer's output register only in shift and capture; in func and bist the constraints hold the select low, so the register takes the synchronized reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["regs_reset_n"]
+reason = "the register block's core reset enters reg_clk only through the two-stage synchronizer that tells the register port that the core is up"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP controller, instruction register and test-control register asynchronously, as 1149.1 requires with TCK stopped; the integration notes release it with TMS high or TCK stopped"
