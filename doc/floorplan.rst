@@ -175,9 +175,9 @@ the clock tree once it is built. Inputs are driven by a BUFx4 and outputs see
 Power grid
 ----------
 
-The lane has rails on M1 and M2 along every row, straps on M5 (0.24 µm) and M6
-(0.432 µm) at a 5.4 µm pitch, and its supply pins are the M6 straps. The first
-routed lane, with half as much M5 and two thirds as much M6, dropped 1.28% at
+The lane has rails on M1 and M2 along every row, straps on M5 (0.216 µm) and M6
+(0.416 µm) at a 5.4 µm pitch, and its supply pins are the M6 straps. The first
+routed lane, with straps of 0.12 µm on M5 and 0.288 µm on M6, dropped 1.28% at
 the workload's power against its 1.0% budget. The
 macros' M4 rails meet the M5 straps that cross them.
 

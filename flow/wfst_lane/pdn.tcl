@@ -10,13 +10,13 @@ set_voltage_domain -power VDD -ground VSS
 
 # standard cells
 # The first routed lane dropped 1.28% against its 1.0% budget at the
-# workload's power, so the M5 straps are twice and the M6 straps one and a
-# half times their first width.
-set m5_strap_width 0.24
+# workload's power, so the straps take the next valid widths but one: 0.216
+# um on M5 and 0.416 um on M6, against 0.12 and 0.288 at first.
+set m5_strap_width 0.216
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m5_strap_offset 0.3
-set m6_strap_width 0.432
+set m6_strap_width 0.416
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.513
