@@ -45,14 +45,13 @@ Chain lengths
 ``make test-floor`` traces every chain through the netlists of both levels
 with ``scripts/test_floor.py`` and writes, into ``build/handoff/``, one chain
 list per level (every chain with its flops in shift order and the place of
-each lockup latch) and the tables below. The figures here come from netlists
-written from the placed databases (``build/wfst_cluster/5_place.odb`` and
-``build/wfst_lane/5_place.odb``, netlists with sha256 prefixes bffc49c5b8be
-and b3867a7c7a2b), before clock tree synthesis and routing. They must be
-traced again from the final netlists, whose repair can add buffers but should
-not move a flop between chains.
+each lockup latch) and the tables below. The figures here come from the final
+netlists of the routed levels (run route-lane-1 for the lane and route-top-4
+for the top, netlists with sha256 prefixes aa4e4af7d710 and 4c823972cec6).
+They equal those first traced from the placed netlists: repair added buffers
+but moved no flop between chains.
 
-.. list-table:: Summary, placed netlists
+.. list-table:: Summary, final netlists
    :header-rows: 1
 
    * - level
@@ -64,11 +63,11 @@ not move a flop between chains.
      - lockup latches
    * - cluster
      - 64
-     - 163,075
+     - 163,087
      - 2,547
      - 2,549
      - 0.08%
-     - 411
+     - 196
    * - lane alone
      - 8
      - 17,747
@@ -77,10 +76,11 @@ not move a flop between chains.
      - 0.05%
      - 8
 
-The cluster's 163,075 scan flops are 21,099 of the top and 17,747 in each
-lane. Of the 411 latches, 64 lead into the lanes, 64 lead out, one crosses
-from ``reg_clk`` to ``core_clk`` (in chain 0, after flop 80) and the other
-282 break long stitches, 64 of them inside the lanes.
+The cluster's 163,087 scan flops are 21,111 of the top and 17,747 in each
+lane. Of the 196 latches, 132 are the top's: 64 lead into the lanes, 64 lead
+out, one crosses from ``reg_clk`` to ``core_clk`` and three break long
+stitches. The other 64 (eight in each lane) break long stitches inside the
+lanes.
 
 In the table, *top head* counts the top flops ahead of the lane segment,
 *lane* the lane's flops and *top tail* the flop after it.
@@ -318,7 +318,7 @@ in four states from unknown flops, with the kit's cell models and no timing,
 and the macros' simulation models. Each target also runs one case that must
 fail, to show that its check can.
 
-.. list-table:: Results on the placed netlists
+.. list-table:: Results on the final netlists of route-lane-1 and route-top-4
    :header-rows: 1
 
    * - target

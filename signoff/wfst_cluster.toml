@@ -55,7 +55,7 @@ model = ["models/fakeram7_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "wfst_lane/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
