@@ -130,3 +130,82 @@ pins, which now hang on unbuffered M7 wires.
 
 Not run on these layouts: the project's flat timing, skew and IR scripts, and
 the gate-level simulations (all developed on the placed databases).
+
+Checks on the routed pair
+-------------------------
+
+The project's own checks then ran on route-lane-1 and route-top-4 together
+(final netlists and SPEF of both levels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - limit
+   * - flat timing, func, capture and bist, slow corner
+     - setup -143.4 ps on one endpoint (the same ``scan_in[0]`` path), hold
+       +17.3 ps
+     - 0
+   * - flat timing, func, capture and bist, fast corner
+     - setup +85.5 ps, hold +5.4 ps
+     - 0
+   * - flat timing, shift
+     - setup met; hold -329.5 ps (slow) and -209.7 ps (fast), on the register
+       port's data from ``reg_clk`` into ``core_clk``
+     - 0
+   * - core skew across the hierarchy (163,220 sinks)
+     - 124.3 ps slow, 60.6 ps fast; across the lane boundary 82.4 and 34.4 ps
+     - 120 ps
+   * - static IR drop, own analysis (1.25 times peak decode, 3 mW an SRAM)
+     - lane 2.15% decode and 1.37% shift; top 6.14% decode and 2.72% shift
+     - lane 1.0%, top 2.0%
+   * - hold-buffer area
+     - lane 8.49%, top 13.14%
+     - 7%
+   * - outline, channels
+     - 785.70 x 444.96 µm (1.766:1); widest channel 11.988 µm
+     - about 1.7:1, 12 µm
+   * - scan shift, final netlists
+     - all 72 chains (8 of the lane alone, 64 of the flat cluster) shift at
+       their traced lengths
+     -
+   * - memory test through the TAP, final netlists
+     - all eight lanes pass, 10,250 core cycles to the last done flag
+     - 50,000 cycles
+   * - four-state reset run, RTL and final netlist
+     - no ready, valid or acknowledge output unknown after any reset
+     -
+
+The shift hold misses sit on the register port's crossing, which only shift
+mode times as synchronous (review finding 10). In shift those flops take their
+scan input, so the functional data paths could be released there while the
+chain's stitch between the clocks keeps its check; that is the planned fix.
+
+The cluster's sign-off run (signoff-top-1, worktree at 37904b4, on
+route-top-4 with the lane of route-lane-1) read:
+
+::
+
+   FAIL  slack        81 of 90 items passed
+           fail setup/func/SS: -0.17115 ns, scan_in[0] to u_regs.hold_addr[8]$_DFF_P_/SI; 1 of 48732 endpoints miss
+           fail hold/shift/SS: -0.33723 ns, u_regs.hold_wdata[20]$_DFF_P_/QN to u_regs.core_wdata[20]$_DFF_P_/D;
+                44 of 48776 endpoints miss
+   FAIL  electrical   12 of 25 items passed
+           fail slew/func/SS: 1634 pins over; worst load_slew23595/A 0.5414 ns (at most 0.32)
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 5.9544 % (at most 2), 41.7 mV at g_lane[4].u_lane (95.316, 347.037)
+           fail drop/VSS: 8.0631 % (at most 2), 56.4 mV at g_lane[4].u_lane (95.31, 349.353)
+   FAIL  equiv, rtl   the lanes' scan inputs differ from the RTL, which wires them to the ports
+   FAIL  structure    42 constant outputs (the fixed AXI burst fields and write strobes)
+   FAIL  crossings    121 crossings with no [[crossing]] entry
+   PASS  size, design, placement, bench, grid, coverage, macros, gatesim, parasitics,
+         corners, power, mutants, lvs
+
+The constant outputs, the crossings and the lanes' rewired scan inputs have
+since been listed in the configuration; the crossings passed on their own
+(``--only crossings``), the other two have not run again. The drop lies at the
+upper lanes, which take their current through the M7 straps (0.544 µm at a
+10.8 µm pitch) from the M8 and M9 groups: the M7 layer is the next to widen.
+The slew misses are the long M7 wires to the upper lanes, where no repeater
+can stand.
