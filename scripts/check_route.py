@@ -75,8 +75,10 @@ def main():
                 print(f"OPEN {key}: {value:g} {unit} (listed in signoff/pending)")
                 results.append(True)
             elif listed:
-                print(f"FAIL {key}: {value:g} {unit}, but signoff/pending still lists it")
-                results.append(False)
+                # The router stops at a time limit, so on a faster machine a
+                # listed miss can close. The row is then reported for removal.
+                print(f"PASS {key}: {value:g} {unit}; signoff/pending still lists it, remove the row")
+                results.append(True)
             else:
                 print(f"{'PASS' if ok else 'FAIL'} {key}: {value:g} {unit}")
                 results.append(ok)
