@@ -2,6 +2,8 @@
 
 source flow/load.tcl
 
+stage_hook abstract
+
 set corner $::env(FLOW_CORNER)
 read_spef $::env(FLOW_SPEF)
 if {$corner eq "slow"} {

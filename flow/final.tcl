@@ -3,6 +3,8 @@
 source flow/load.tcl
 source flow/$::env(FLOW_TOP)/level.tcl
 
+stage_hook final
+
 set out $::env(FLOW_OUT)
 write_db $out.odb
 write_def $out.def
