@@ -1,3 +1,4 @@
-# The run ends on placement, the supply grid and clocked, timed ends; the
-# routing check judges markers, opens and slack against the open items.
-check_run {placement power_grid clocked timed}
+# The run ends on placement and the supply grid. The routing check judges
+# markers and opens, and the reports of each mode judge timing and its gaps,
+# since this stage reads the layout's own constraints with scan_en free.
+check_run {placement power_grid}
