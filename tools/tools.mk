@@ -14,8 +14,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # the repair after routing reports (ANT-9700). Writing the top's netlist
 # renames the nets of the scan outputs (STA-3592). The top's timing view
 # leaves out the setup exception through the lanes' scan inputs, which only
-# makes the view stricter (LPN-0006).
-LAYOUT = laypnr --no-guess --allow STA-9716,STA-3793,STA-1122,DRT-9890,ANT-9700,STA-3592,LPN-0006 -exit -no_splash -threads $(THREADS)
+# makes the view stricter (LPN-0006). A route with shorts left is extracted
+# all the same (RCX-0572), and the routing check judges its markers.
+LAYOUT = laypnr --no-guess --allow STA-9716,STA-3793,STA-1122,DRT-9890,ANT-9700,STA-3592,LPN-0006,RCX-0572 -exit -no_splash -threads $(THREADS)
 
 # the simulator, for the gate-level runs
 SIMULATE = poppy
