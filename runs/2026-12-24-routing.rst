@@ -199,8 +199,16 @@ route-top-4 with the lane of route-lane-1) read:
    FAIL  equiv, rtl   the lanes' scan inputs differ from the RTL, which wires them to the ports
    FAIL  structure    42 constant outputs (the fixed AXI burst fields and write strobes)
    FAIL  crossings    121 crossings with no [[crossing]] entry
+   FAIL  levels       the lane's own run says FAIL
+   ERROR record       no row in runs/signoff.csv
    PASS  size, design, placement, bench, grid, coverage, macros, gatesim, parasitics,
-         corners, power, mutants, lvs
+         corners, power, mutants, lvs, drc, routing, clocks, sdc, constrained, exceptions
+   SIGNOFF FAIL wfst_cluster (not signed off): 20 passed
+
+The run took 108 minutes. The clocks check passed at every corner (clock-pin
+slew and the port registers' spread about the mean arrival), the DRC deck
+found nothing outside the 17 rules that stock blocks break (on 711 of 3,555
+windows), and power read 810 mW with the eight lanes.
 
 The constant outputs, the crossings and the lanes' rewired scan inputs have
 since been listed in the configuration; the crossings passed on their own

@@ -150,3 +150,14 @@ Hold, overflow and DRC are not measured before clock trees and routing.
      - 0
      -
      - Clock trees and routing of both levels
+   * - signoff-top-1
+     - 37904b4 (layout of route-top-4)
+     - cluster
+     - sign-off, all checks
+     - -171.2 (one shift-only path)
+     - -171.2
+     - -337.2 (shift only)
+     -
+     - 0 router markers
+     - 15,321
+     - Clock trees and routing of both levels
