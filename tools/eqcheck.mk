@@ -80,3 +80,7 @@ eqcheck-bad-input: $(wfst_lane_EQ_NETLIST)
 	! $(MAKE) --no-print-directory eqcheck-wfst_lane wfst_lane_EQ_NETLIST=build/eq/bad-input/wfst_lane.v \
 	  EQ_WORK=$(realpath build)/eq/bad-input
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' build/eq/bad-input/wfst_lane/final/run.log
+
+# the flow-neutral name that the Makefile calls
+.PHONY: equivalence
+equivalence: eqcheck
