@@ -251,7 +251,7 @@ build/signoff-function/%.done: FORCE
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/signoff-function/$*
 	@touch $@
 
-ci: function arc-lanes all reports check-floorplan check-route early eqcheck
+ci: function arc-lanes all reports check-floorplan check-route early equivalence
 
 # sign-off of every level from its routed layout, lane first, then the
 # project's own checks of what the command does not measure. Every step runs,
