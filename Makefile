@@ -167,7 +167,7 @@ handoff: $(foreach level,$(LEVELS),build/handoff/$(level)/.done)
 # placed timing in every mode
 # $(1) level, $(2) mode
 define report_rules
-build/$(1)/5_place.$(2).rpt: build/$(1)/5_place.odb flow/report.tcl constraints/$(1)/$(2).sdc
+build/$(1)/5_place.$(2).rpt: build/$(1)/5_place.odb flow/report.tcl $(wildcard constraints/$(1)/*.sdc)
 	$$(call run_step,$$(call flow_env,$(1),build/$(1)/5_place.odb) FLOW_SDC=constraints/$(1)/$(2).sdc \
 	  FLOW_REPORT=$$@ $$(LAYOUT) flow/report.tcl,build/$(1)/5_place.$(2))
 endef
@@ -177,7 +177,7 @@ PLACED_REPORTS := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),build/$(leve
 # routed timing in every mode at each corner, on the extracted wires
 # $(1) level, $(2) mode, $(3) corner
 define routed_report_rules
-build/$(1)/final.$(2).$(3).rpt: build/$(1)/final.odb flow/report.tcl constraints/$(1)/$(2).sdc
+build/$(1)/final.$(2).$(3).rpt: build/$(1)/final.odb flow/report.tcl $(wildcard constraints/$(1)/*.sdc)
 	$$(call run_step,$$(call flow_env,$(1),build/$(1)/final.odb) FLOW_LIBS="$$($(1)_$(3)_LIBS)" \
 	  FLOW_SDC=constraints/$(1)/$(2).sdc FLOW_CLOCKS_BUILT=1 FLOW_SPEF=build/$(1)/final.spef \
 	  FLOW_REPORT=$$@ $$(LAYOUT) flow/report.tcl,build/$(1)/final.$(2).$(3))

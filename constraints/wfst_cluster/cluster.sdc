@@ -138,6 +138,17 @@ if {$mode ne "shift"} {
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 }
+# In shift every scan flop loads its SI pin, so the register port's data and
+# strobes that cross between reg_clk and core_clk reach only unselected D pins
+# and the synchronizers' unscanned first stages. Their hold checks are dropped
+# there, while the chains' stitches, which end on SI pins and lockup latches,
+# keep theirs.
+if {$mode eq "shift"} {
+  set core_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock core_clk] -filter "lib_pin_name == D"]
+  set reg_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock reg_clk] -filter "lib_pin_name == D"]
+  set_false_path -hold -from [get_clocks reg_clk] -to $core_data_pins
+  set_false_path -hold -from [get_clocks core_clk] -to $reg_data_pins
+}
 # BIST start, test-control bits and BIST status, between tck and core_clk
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
@@ -150,6 +161,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 # low, the equivalence proof of the lane's layout against its RTL, which has
 # no scan path, shows that no capture depends on them, so outside shift they
 # keep only their hold check.
+# The cluster's own scan inputs feed only the SI pins of the first flops of
+# the top segments, and the same proof, with the top's layout, covers them.
 if {$mode ne "shift"} {
   set_false_path -setup -through [get_pins {g_lane*/scan_in*}]
+  set_false_path -setup -from [get_ports scan_in*]
 }
