@@ -1,0 +1,7 @@
+# Repair on the extracted wires, routing each round again. The kit's
+# technology LEF has no antenna rules, so there is nothing to repair there.
+with_scan_held {
+  repair_routed_timing -skip_antennas -setup_margin [expr {$::setup_margin / 2.0}] -hold_margin [expr {$::hold_margin / 2.0}] \
+    -extract_args [list -ext_model_file $::rules] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer $::top_signal_layer]
+}
