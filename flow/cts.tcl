@@ -13,8 +13,7 @@ unset_clock_latency [all_registers -clock_pins]
 # The tree's slew aim leaves room under the 60 ps limit at the clock pins,
 # which is read at the typical corner, and the skew limit keeps the port
 # registers close to the mean arrival that the port budgets count from.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_slew $clock_slew -max_skew $clock_skew
+tool_step cts_tree
 
 # Port budgets now follow the tree, so the constraints are read again.
 set ::clock_tree_built 1

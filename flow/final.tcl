@@ -14,6 +14,6 @@ write_sdc $out.sdc
 # ASAP7 has one set of extraction rules, so one SPEF serves every corner. A
 # layout with router markers is still extracted, so that its timing can be
 # read; the routing check judges the markers.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+tool_step final_extract
 write_spef $out.spef
 

@@ -48,6 +48,16 @@ proc stage_hook {stage} {
   }
 }
 
+# a step that the layout tool takes with commands or options of its own, kept
+# with the tool's other files; unlike a hook, it must be there
+proc tool_step {step} {
+  set script [file join $::env(FLOW_HOOKS) $step.tcl]
+  if {![file exists $script]} {
+    error "the layout tool's step $step has no script $script"
+  }
+  uplevel #0 [list source $script]
+}
+
 # Shift runs at 100 MHz, so its paths have no at-speed setup to meet: setup
 # repair holds scan_en low, and hold repair sees the scan paths free.
 proc with_scan_held {script} {

@@ -19,7 +19,7 @@ eliminate_dead_logic
 # tree, since repair leaves held ports alone unless told.
 buffer_ports
 estimate_parasitics -placement
-repair_design -case_ports
+tool_step place_repair
 
 with_scan_held {repair_timing -setup}
 detailed_placement
