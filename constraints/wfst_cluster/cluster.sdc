@@ -76,6 +76,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports axi_* -filter "direction == 
 set half_core [expr {0.50 * $core_period}]
 set core_inputs [get_ports {score_* scan_in*} -filter "direction == input"]
 set core_outputs [get_ports {score_* scan_out*} -filter "direction == output"]
+# The scan inputs of the modes that only capture take theirs below.
+if {$mode in {func capture bist}} {
+  set core_inputs [get_ports score_* -filter "direction == input"]
+}
 set_input_delay {*}$core_outside -max $half_core $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $half_core $core_outputs
@@ -108,11 +112,14 @@ set_output_delay {*}$tck_outside -clock_fall -min 0 [get_ports tdo]
 # synchronizers, except in shift and capture, where the reset bypass makes
 # them plain inputs sampled by their own clocks. An asynchronous pin keeps a
 # bound of one core period so that all its flops see it in the same cycle. Its
-# input delay of 0 only gives the timer a start for that bound.
+# input delay of 0 only gives the timer a start for that bound. The layout's
+# own mode times them as in shift and capture, the stricter of the two, so
+# that repair sees the removal checks of the synchronizers' first stages
+# there (the first sign-off missed one by 0.4 fs at the fast corner).
 set_input_delay 0 -clock tck [get_ports trst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
-if {$reset_bypass} {
+if {$reset_bypass || $mode eq "flow"} {
   set_input_delay {*}$core_outside -max $half_core [get_ports core_rst_n]
   set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
   set_input_delay {*}$reg_outside -max $half_reg [get_ports reg_rst_n]
@@ -161,9 +168,23 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 # low, the equivalence proof of the lane's layout against its RTL, which has
 # no scan path, shows that no capture depends on them, so outside shift they
 # keep only their hold check.
-# The cluster's own scan inputs feed only the SI pins of the first flops of
-# the top segments, and the same proof, with the top's layout, covers them.
 if {$mode ne "shift"} {
   set_false_path -setup -through [get_pins {g_lane*/scan_in*}]
+}
+
+# cluster scan inputs
+# They feed only the SI pins of the top segments' first flops, and the same
+# proof, with the top's layout, covers them outside shift. In the modes that
+# only capture they keep no check of their own, only the one-period bound of
+# the crossing into reg_clk where a segment begins on a register-port flop.
+# That bound does not count clock latency, so their input delay there is a
+# plain one, as the resets' are, and not one behind the mean arrival. The
+# layout's own mode, with scan_en free, keeps their hold check for shift.
+if {$mode in {func capture bist}} {
+  set_input_delay -clock core_clk -max $half_core [get_ports scan_in*]
+  set_input_delay -clock core_clk -min 0 [get_ports scan_in*]
+  set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_ports scan_in*]
+} elseif {$mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_in*]
 }
