@@ -480,9 +480,17 @@ def main():
     cell_area = sum(area(m) for _, m in counted)
     hold = [m for n, m in counted if HOLD_BUFFER.match(n.replace("\\", "").split("/")[-1])]
     hold_area = sum(area(m) for m in hold)
-    check("hold buffers", cell_area > 0 and hold_area < HOLD_SHARE * cell_area,
-          f"{len(hold)} hold buffers, {hold_area:.1f} of {cell_area:.1f} um2 of cells"
-          f" ({100 * hold_area / max(cell_area, 1e-9):.2f}%), under {100 * HOLD_SHARE:.0f}%")
+    # Hold repair follows the clock tree, so a layout without one has nothing
+    # to judge here; its row, if any, waits for the routed level.
+    if not any(n.replace("\\", "").startswith("clkbuf_") for n, _ in counted):
+        key = f"floorplan/{args.level}/hold_buffers"
+        pending.discard(key)
+        print(f"SKIP hold buffers: no clock tree in this layout, and hold repair follows the tree"
+              + (f"; {key} waits for the routed level" if key in read_pending(args.level) and not args.no_pending else ""))
+    else:
+        check("hold buffers", cell_area > 0 and hold_area < HOLD_SHARE * cell_area,
+              f"{len(hold)} hold buffers, {hold_area:.1f} of {cell_area:.1f} um2 of cells"
+              f" ({100 * hold_area / max(cell_area, 1e-9):.2f}%), under {100 * HOLD_SHARE:.0f}%")
 
     # scan chains, traced from each scan_in port
     chains, faults, long_stitches, lengths = trace_chains(design, masters)

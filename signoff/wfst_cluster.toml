@@ -53,9 +53,12 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+# The lanes' scan inputs are rewired too, from the ports to the ends of the
+# top segments, but they are pins of the lanes, which this list cannot name
+# (it takes only the level's own ports); signoff/pending says so.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "wfst_lane/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
