@@ -251,13 +251,13 @@ build/signoff-function/%.done: FORCE
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/signoff-function/$*
 	@touch $@
 
-ci: function arc-lanes all reports check-floorplan check-route early equivalence
+ci: function arc-lanes all reports check-floorplan check-route sram-pads early equivalence
 
 # sign-off of every level from its routed layout, lane first, then the
 # project's own checks of what the command does not measure. Every step runs,
 # and the target fails if any of them failed.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS ?= check-floorplan targets ir-drop flat-timing skew scan-sim bist-sim reset-sim test-floor
+SIGNOFF_CHECKS ?= check-floorplan targets sram-pads ir-drop flat-timing skew scan-sim bist-sim reset-sim test-floor
 signoff: handoff reports
 	@failed=""; \
 	for level in $(LEVELS); do \

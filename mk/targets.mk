@@ -1,6 +1,6 @@
 # Targets that sign-off does not measure: static IR drop, outline, channels and hold buffers
 
-.PHONY: ir-drop targets
+.PHONY: ir-drop targets sram-pads
 
 # Each check runs on the level's final layout once it exists, else on the
 # placed one. Every report names the database it came from.
@@ -87,3 +87,15 @@ targets: $(TARGETS_DEF_wfst_lane) $(TARGETS_DEF_wfst_cluster) $(TARGETS_FLOORPLA
 	python3 scripts/check_floorplan.py wfst_lane $(TARGETS_DEF_wfst_lane) --floorplan-def $(TARGETS_FLOORPLAN_DEF) \
 	  $(call lef_args,$(LANE_CHECK_LEFS))
 	python3 scripts/check_floorplan.py wfst_cluster $(TARGETS_DEF_wfst_cluster) $(call lef_args,$(CLUSTER_CHECK_LEFS))
+
+# The lane's supply vias onto its SRAMs' M4 rails, which the cluster's DRC
+# reads without the rails (see signoff/pending). The check must catch an SRAM
+# moved by one M4 track, whose rails then miss the pads.
+SRAM_PADS_DEF ?= $(call last_layout,wfst_lane,def)
+sram-pads: $(SRAM_PADS_DEF)
+	@mkdir -p $(TARGETS_BAD)
+	awk '!done && $$3 == "fakeram_256x64" && $$5 == "FIXED" { $$8 += 24; done = 1 } 1' $(SRAM_PADS_DEF) > $(TARGETS_BAD)/moved_sram.def
+	! cmp -s $(SRAM_PADS_DEF) $(TARGETS_BAD)/moved_sram.def
+	! python3 scripts/check_sram_pads.py $(TARGETS_BAD)/moved_sram.def $(LANE_MACRO_LEFS) > $(TARGETS_BAD)/moved_sram.txt
+	grep -q '^FAIL sram pads: .* not inside a V[DS][DS] rail' $(TARGETS_BAD)/moved_sram.txt
+	python3 scripts/check_sram_pads.py $(SRAM_PADS_DEF) $(LANE_MACRO_LEFS)
