@@ -84,9 +84,11 @@ targets: $(TARGETS_DEF_wfst_lane) $(TARGETS_DEF_wfst_cluster) $(TARGETS_FLOORPLA
 	! python3 scripts/check_floorplan.py wfst_lane $(TARGETS_BAD)/hold_padded.def --floorplan-def $(TARGETS_FLOORPLAN_DEF) \
 	  --no-pending $(call lef_args,$(LANE_CHECK_LEFS)) > $(TARGETS_BAD)/hold_padded.txt
 	grep -q '^FAIL hold buffers' $(TARGETS_BAD)/hold_padded.txt
+	@# both levels are judged, and the target fails if either misses
 	python3 scripts/check_floorplan.py wfst_lane $(TARGETS_DEF_wfst_lane) --floorplan-def $(TARGETS_FLOORPLAN_DEF) \
-	  $(call lef_args,$(LANE_CHECK_LEFS))
-	python3 scripts/check_floorplan.py wfst_cluster $(TARGETS_DEF_wfst_cluster) $(call lef_args,$(CLUSTER_CHECK_LEFS))
+	  $(call lef_args,$(LANE_CHECK_LEFS)); lane=$$?; \
+	python3 scripts/check_floorplan.py wfst_cluster $(TARGETS_DEF_wfst_cluster) $(call lef_args,$(CLUSTER_CHECK_LEFS)); \
+	cluster=$$?; [ $$lane -eq 0 ] && [ $$cluster -eq 0 ]
 
 # The lane's supply vias onto its SRAMs' M4 rails, which the cluster's DRC
 # reads without the rails (see signoff/pending). The check must catch an SRAM

@@ -115,7 +115,7 @@ set_output_delay {*}$tck_outside -clock_fall -min 0 [get_ports tdo]
 # input delay of 0 only gives the timer a start for that bound. The layout's
 # own mode times them as in shift and capture, the stricter of the two, so
 # that repair sees the removal checks of the synchronizers' first stages
-# there (the first sign-off missed one by 0.4 fs at the fast corner).
+# there (the first full sign-off missed one by 0.4 ps at the fast corner).
 set_input_delay 0 -clock tck [get_ports trst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
