@@ -5,3 +5,13 @@ with_scan_held {
     -extract_args [list -ext_model_file $::rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer $::top_signal_layer]
 }
+
+# A level that sets repair_free_scan takes one more round with scan_en free,
+# no hold repair and a setup aim far below zero, so that only design repair
+# acts: it mends the slew and load limits of the scan_en tree, which the
+# round above holds constant and cannot see.
+if {[info exists ::repair_free_scan] && $::repair_free_scan} {
+  repair_routed_timing -skip_antennas -skip_hold -setup_margin -1000 \
+    -extract_args [list -ext_model_file $::rules] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer $::top_signal_layer]
+}
