@@ -13,8 +13,7 @@ tool_step route_detailed
 stage_hook route
 
 # Repair sees the extracted wires and routes each round again, with scan_en
-# held low for setup and free for hold; where the level asks, a last round
-# with scan_en free mends the limits of its tree.
+# held low for setup and free for hold.
 tool_step route_repair
 
 # decaps first, then the plain fillers for the gaps that remain, each gap

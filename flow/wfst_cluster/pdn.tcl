@@ -15,27 +15,20 @@ add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 crosses the lanes and meets their M6 straps. M9 runs at the bump pitch,
-# each rail's straps 50 um apart. ASAP7's top metals are thin (about a third
-# of an ohm a square), so a strap is a group of four 1.6 um lines, 4.8 um
-# apart, that one bump's pad covers. A single line dropped far over the
+# M7 crosses the lanes and meets their M6 straps. M8 and M9 run at the bump
+# pitch, each rail's straps 50 um apart. ASAP7's top metals are thin (about
+# a third of an ohm a square), so a strap is a group of four 1.6 um lines,
+# 4.8 um apart, that one bump's pad covers. A single line dropped far over the
 # budget between two bumps, and lines closer than 4.8 um break the spacing
 # that pdngen keeps.
 add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
 foreach line {0.0 4.8 9.6 14.4} {
   foreach {net offset} {VDD 12.5 VSS 37.5} {
-    add_pdn_stripe -grid cluster -layer M9 -nets $net -width 1.6 -pitch 50.0 -offset [expr {$offset + $line}]
+    foreach layer {M8 M9} {
+      add_pdn_stripe -grid cluster -layer $layer -nets $net -width 1.6 -pitch 50.0 -offset [expr {$offset + $line}]
+    }
   }
 }
-# M8 is a mesh of both rails, one 1.6 um line of each every 9.6 um. As groups
-# at the bump pitch, like M9, its rails left 25 um bands of one rail alone:
-# the top strip's ground current then climbed 33 um of thin M7 to the first
-# ground group, and the first sign-off read 8.06% of ground drop there and
-# over the upper lanes. On the placed top the project's own analysis, with
-# the sign-off's layer resistances, read VDD 3.02% and VSS 6.34% with groups
-# and 2.88% and 2.87% with this mesh.
-add_pdn_stripe -grid cluster -layer M8 -nets VDD -width 1.6 -pitch 9.6 -offset 2.0
-add_pdn_stripe -grid cluster -layer M8 -nets VSS -width 1.6 -pitch 9.6 -offset 6.8
 
 # The deck wants wider via pitches above M6 than pdngen uses by default.
 add_pdn_connect -grid cluster -layers {M1 M2}

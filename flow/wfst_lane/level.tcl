@@ -19,8 +19,4 @@ set clock_skew 30
 set setup_margin 10
 # Hold inside a lane reads a few ps worse in the flat design than alone.
 set hold_margin 12
-# The routed repair holds scan_en low and cannot see the slew of its tree,
-# which the second full sign-off found 53 ps over the limit on 76 pins; a
-# last round with scan_en free mends it.
-set repair_free_scan 1
 set route_time_limit 3600
