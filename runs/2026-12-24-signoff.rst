@@ -111,3 +111,105 @@ The project's checks after the two sign-off runs:
 
 The pending rows were then brought to these figures (ec97ec3), and the lane's
 hold-buffer share, which the routed level is the first to show, was listed.
+
+signoff-3: make signoff at ec97ec3
+----------------------------------
+
+The same target from a clone beside the project, so that the lock was
+compared (it passed at both levels), after the changes that signoff-2 called
+for: the layout tool's own commands moved into tool steps, the scan-input and
+reset constraints, the top's M8 mesh, the lane's 288 ps slew aim and the
+tool rows. The machine also ran the experiments below, so the stages that
+end at a time limit saw a loaded machine.
+
+The lane routed with no marker and its sign-off (``SIGNOFF FAIL wfst_lane``,
+25 passed) failed on two items alone:
+
+::
+
+   FAIL  electrical   21 of 25 items passed
+           fail slew/func/SS: 76 pins over; worst rebuffer3564/A 0.3731 ns (at most 0.32)
+   FAIL  ir           2 of 3 items passed
+           drop/VDD pass 0.78129 % (at most 1), 5.47 mV at clkbuf_leaf_201_core_clk (51.57, 148.23)
+           drop/VSS pass 0.74086 % (at most 1), 5.19 mV at clkbuf_leaf_340_core_clk (40.014, 45.36)
+           fail pending/drop/VDD: nothing fails under the pending row wfst_lane:ir:drop/VDD: remove the row
+   PASS  lock, placement, size, grid, structure, design, bench, coverage, crossings, equiv, lvs,
+         parasitics, corners, slack, macros, routing, drc, gatesim, mutants, power, exceptions,
+         constrained, clocks, sdc
+   figures: synth_cells=48161 cell_area_um2=11226 power_mw=98.476 setup_slack_ns=0.024771
+            hold_slack_ns=0.008197
+
+The 76 pins are the scan_en tree: an INVx1 drives eight inverters, four of
+them INVx4. The routed repair holds scan_en low, so it never saw them; with
+the layout's own constraints, which leave scan_en free, the routed lane read
+121 pins over 288 ps (worst 381 ps). A last routed round with scan_en free,
+no hold repair and a setup aim far below zero took them to none on that
+database (setup +20.0 ps, no router marker), and the flow now ends the lane
+with that round (12c1567). On the head's lane, built from a clean clone,
+``signoff run --only electrical,slack,ir`` then passed electrical (25 of 25)
+and slack (72 of 72). The lane's whole sign-off has not run on it.
+
+The top did not route. Detailed routing stopped at its 40-minute limit with
+1,856 violations, 1,853 of them M7 shorts, that had not changed for 14
+iterations; the last mending left 10 markers (five shorts the height of a
+lower lane, on M7) and 2 wiring faults, and the repair on extracted wires
+declined a route that far from closing, so the top's timing was not
+repaired after routing. Its sign-off (figures in the run table) shows what
+that costs: setup -10.7 ps on a score-ingress clock-gate enable, hold
+-11.4 ps in shift at the fast corner, and the test-control nets to the lanes
+at up to 2.85 ns of slew.
+
+To see whether the M8 mesh had taken M7's room, the same top was run again
+without it (experiment, stopped after 15 minutes of detailed routing): its
+route went the same way, about 1,500 M7 shorts after seven iterations. The
+mesh's vias lie inside the M7 straps (7 by 21 cuts in 0.544 by 1.6 um), so
+they take no M7 track. The top's route is marginal: of six routes of this
+floorplan, route-top-4 and signoff-2 closed, the CI build at 36262c6 left 17
+markers, and signoff-3, the experiment and the head's build (below) did not
+close. Global routing puts the congestion in the top strip, up to 169% near
+(434.3, 58.1) um, where the strip meets the lower lanes' pins, and on M7
+over the lower lanes.
+
+The head's lane, with the changes above (12c1567), passed ``signoff run
+--only electrical,slack,ir``: electrical 25 of 25, slack 72 of 72, and IR
+drop VDD 0.78% and VSS 0.74% (its ``ir`` check failed only on the pending
+row of the drop, which that lane no longer needed). Of the lane's sign-off,
+all else had passed in signoff-3 on the lane before the last routed round.
+
+The top's sign-off in signoff-3, on its unrepaired route:
+
+::
+
+   FAIL  slack        79 of 90 items passed
+           fail setup/func/SS: -0.010664 ns, score_valid to u_score.u_ingress.u_main_gate.u_icg/ENA
+           fail hold/shift/FF: -0.011414 ns, scan_in[5] to u_sched.relay_frame_cycles[4]$_DFF_P_/SI
+   OPEN  electrical   fail slew/func/SS: 2603 pins over; worst g_lane[7].u_lane/test_bist_mode 2.85 ns
+   OPEN  ir           fail drop/VDD: 4.6656 % at g_lane[7].u_lane (690.174, 347.165)
+                      fail drop/VSS: 4.2869 % at g_lane[0].u_lane (95.31, 151.173)
+   OPEN  equiv, rtl   fail macros: 64 of 6304 macro inputs differ: g_lane[7].u_lane/scan_in[0], ...
+   FAIL  lvs          fail shorts: 5 shorts: _024519_ to net30040, _023582_ to net12188, ...
+   FAIL  routing      4 of 10 items passed
+   PASS  lock, constrained, sdc, clocks, exceptions, power, corners, mutants, ...
+
+With the M8 mesh the ground drop fell from 6.93% to 4.29% and the worst of
+both rails moved into the lanes; the removal check and the scan inputs'
+crossing bound passed, and the equivalence and RTL checks now run and fail
+only on the 64 rewired lane scan inputs.
+
+The head: back to the layouts of signoff-2
+------------------------------------------
+
+The build of 12c1567 from a clean clone, whose lane passed as above, had
+about 16,000 violations in the top's detailed route after 26 minutes of it,
+on every layer of the strip (global routing: 10,115 edges over capacity),
+and was stopped. Since the top's route did not close with any of these
+changes, the head
+(67acc47) holds back the M8 mesh, the lane's slew aim and last routed round,
+and the layout's timing of the resets. Its flow then differs from that of
+signoff-2 only by the tool steps, which run the same commands, and by the
+scan inputs' constraints in func, capture and bist, which the layout does
+not read. Built from a clean clone, the lane's routed DEF and slow timing
+view, and the top's placement, clock trees and global route, came out equal
+to signoff-2's byte for byte, and the top routed with no marker again; so
+the figures of signoff-2 stand for the head's layouts, except where the
+changed constraints change a check (the crossing bound of the scan inputs).

@@ -161,3 +161,25 @@ Hold, overflow and DRC are not measured before clock trees and routing.
      - 0 router markers
      - 15,321
      - Clock trees and routing of both levels
+   * - signoff-2
+     - 6b39412, make signoff from a clean clone
+     - both
+     - flow to GDS, sign-off of both levels, project checks
+     - lane +20.8, top +15.1 (sign-off)
+     - 0
+     - lane +2.6, top -0.4 (removal, shift and capture)
+     - top 4,575 edges over capacity, detailed route clean
+     - 0 router markers; deck: top M4.W.3 on the lane's SRAM via pads
+     - lane 11,226 (8.26% hold buffers), top 14,689
+     - Sign-off of both levels from a clean checkout
+   * - signoff-3
+     - ec97ec3, make signoff from a clean clone
+     - both
+     - flow to GDS, sign-off of both levels, project checks
+     - lane +24.8, top -10.7 (route not repaired)
+     - lane 0, top -16.6
+     - lane +8.2, top -11.4 (shift, fast)
+     - top strip, 4,098 edges over capacity
+     - top: 10 router markers, 2 wiring faults, 5 shorts in LVS
+     - lane 11,226
+     - Sign-off of both levels from a clean checkout
