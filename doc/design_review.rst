@@ -72,7 +72,10 @@ marked planned.
        height from the widest cut).
      - the top's global route, congestion map and overflow (runs route-top-1
        to route-top-4 in the routing record: the strip routes, and the
-       channels overflowed until they lost their rows)
+       channels overflowed until they lost their rows; signoff-2 and
+       signoff-3 in the sign-off record: 4,508 of 4,575 over-capacity edges
+       lie in the strip near its middle, and its detailed route closed in
+       three of six runs, so the finding is still open)
    * - 6
      - At power-up ``trst_n`` is low and TCK is parked, so a synchronized TAP
        reset never happens. A random test-mode bit then switches the macro
