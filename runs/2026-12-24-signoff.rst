@@ -213,3 +213,11 @@ view, and the top's placement, clock trees and global route, came out equal
 to signoff-2's byte for byte, and the top routed with no marker again; so
 the figures of signoff-2 stand for the head's layouts, except where the
 changed constraints change a check (the crossing bound of the scan inputs).
+
+The pictures ``runs/wfst_lane_routed.png`` and ``runs/wfst_cluster_routed.png``
+are of the head's rebuild, that is of signoff-2's routed layouts. On that
+rebuild the checks of ``make ci`` that follow the flow ran as CI runs them:
+the routed reports, the floorplan and routing checks, ``sram-pads``, the
+sign-off command's early checks of both placed levels (constraints,
+exceptions and taps pass, the scan inputs' crossing included) and the
+equivalence of each level's synthesized and final netlists with its RTL.
