@@ -92,8 +92,9 @@ targets: $(TARGETS_DEF_wfst_lane) $(TARGETS_DEF_wfst_cluster) $(TARGETS_FLOORPLA
 
 # The lane's supply vias onto its SRAMs' M4 rails, which the cluster's DRC
 # reads without the rails (see signoff/pending). The check must catch an SRAM
-# moved by one M4 track, whose rails then miss the pads.
-SRAM_PADS_DEF ?= $(call last_layout,wfst_lane,def)
+# moved by one M4 track, whose rails then miss the pads. It reads the routed
+# lane, whose grid is final.
+SRAM_PADS_DEF ?= build/wfst_lane/final.def
 sram-pads: $(SRAM_PADS_DEF)
 	@mkdir -p $(TARGETS_BAD)
 	awk '!done && $$3 == "fakeram_256x64" && $$5 == "FIXED" { $$8 += 24; done = 1 } 1' $(SRAM_PADS_DEF) > $(TARGETS_BAD)/moved_sram.def
