@@ -191,6 +191,21 @@ The top's sign-off in signoff-3, on its unrepaired route:
    FAIL  routing      4 of 10 items passed
    PASS  lock, constrained, sdc, clocks, exceptions, power, corners, mutants, ...
 
+The rest of signoff-3's top (``SIGNOFF FAIL wfst_cluster``, 18 passed):
+``drc`` failed M4.W.3 (9,390 markers, the lane's SRAM via pads as in
+signoff-2) and one M3 corner spacing in the strip at (438.58, 34.16), beside
+an unmended router marker; ``crossings`` found one crossing that signoff-2's
+layout did not show, ``reg_rst_n`` to ``u_test.u_reg_reset.out_q`` in func
+and bist, the register reset's twin of the listed ``core_rst_n`` bypass
+entry, which the configuration will need when the reset change returns.
+The project's checks that followed read, on that layout: the top's own IR
+analysis 2.41% at 1.25 times peak decode and 1.34% in shift (6.35% and 2.60%
+with M8 groups), the lane's 1.41% and 0.79%; flat hold -6.4 ps (func) and
+-9.6 ps (shift) at the fast corner and core skew 132.5 ps at the slow
+corner, both from the unrepaired route; hold buffers 7.88% of the lane and
+8.51% of the top; scan, BIST (10,715 cycles through the TAP), reset and
+test-floor runs passed as in signoff-2.
+
 With the M8 mesh the ground drop fell from 6.93% to 4.29% and the worst of
 both rails moved into the lanes; the removal check and the scan inputs'
 crossing bound passed, and the equivalence and RTL checks now run and fail
