@@ -11,16 +11,30 @@ module fakeram7_256x32 (
 
   logic [31:0] mem [256];
 
-  // Stuck cell for the testbench's memory test runs. An instance whose path
-  // holds one of the comma-separated names in +stuck_macros keeps bit 0 of
-  // word 0 at 1.
+  // Stuck cell for the testbench's memory test runs. +stuck_macros holds
+  // comma-separated names, each a lane's instance and a macro's path inside
+  // it (g_lane[0].u_lane.u_mem.u_tag). An instance whose path holds the
+  // lane's part, and the macro's path anywhere after it, keeps bit 0 of word
+  // 0 at 1. A final netlist may give the instances below the lane names of
+  // its own around that path (u_u_mem.u_tag.u_macro), and a name without a
+  // lane's part must stand in the path as it is.
   bit stuck;
+
+  function automatic int find(string text, string part, int from);
+    for (int at = from; at + part.len() <= text.len(); at++)
+      if (text.substr(at, at + part.len() - 1) == part)
+        return at;
+    return -1;
+  endfunction
 
   initial begin
     string names;
     string here;
     string path;
+    string name;
     int first;
+    int split;
+    int lane;
     stuck = 0;
     here = $sformatf("%m");
     path = "";
@@ -31,9 +45,18 @@ module fakeram7_256x32 (
       first = 0;
       for (int i = 0; i <= names.len(); i++)
         if (i == names.len() || names[i] == ",") begin
-          for (int at = 0; i > first && at + i - first <= path.len(); at++)
-            if (path.substr(at, at + i - first - 1) == names.substr(first, i - 1))
-              stuck = 1;
+          if (i > first) begin
+            name = names.substr(first, i - 1);
+            split = find(name, ".u_lane.", 0);
+            if (split < 0) begin
+              if (find(path, name, 0) >= 0)
+                stuck = 1;
+            end else begin
+              lane = find(path, name.substr(0, split + 7), 0);
+              if (lane >= 0 && find(path, name.substr(split + 8, name.len() - 1), lane + split + 8) >= 0)
+                stuck = 1;
+            end
+          end
           first = i + 1;
         end
     end
