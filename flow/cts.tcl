@@ -25,7 +25,11 @@ stage_hook cts
 
 report_clock_skew -digits 1
 with_scan_held {repair_timing -setup -setup_margin $setup_margin}
-repair_timing -hold -hold_margin $hold_margin
+# A level may leave hold to the global route's repair, where the wires over
+# its blocks are known.
+if {![info exists cts_hold_repair] || $cts_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 

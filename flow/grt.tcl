@@ -10,6 +10,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_global_routing_layer_adjustment M1 0.5
 set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3-$top_signal_layer 0.15
+# A level may give its top signal layer an adjustment of its own.
+if {[info exists top_layer_adjustment]} {
+  set_global_routing_layer_adjustment $top_signal_layer $top_layer_adjustment
+}
 
 # A route that keeps some overflow still ends, so that its congestion map can
 # be read and the detailed router can try; the overflow stands in the log.

@@ -13,6 +13,12 @@ set scan_exclude {u_tap.* *meta_q*}
 set scan_chains 64
 set signal_layers M2-M7
 set top_signal_layer M7
+# Over a lower lane the upper lanes' nets fill about half of the M7 tracks,
+# but the global route may put up to 85% of a gcell's tracks to use there,
+# and the detailed router then gave two pairs of them one track each for a
+# lane's height (final-2a: 740 markers on two pairs of nets, unchanged from
+# the fifth iteration to the tenth). Leaving 40% of M7 to spare spreads them.
+set top_layer_adjustment 0.4
 set clock_layers M4-M7
 
 # placement
@@ -30,6 +36,13 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # constraints of every mode hold, so no repair may remove them.
 set_dont_touch [get_cells {u_test.u_hold_bist_mode u_test.u_hold_reset_bypass}]
 
+# The register port and the TAP enter on the west edge, up to 107 um from
+# the first cell behind them in final-1. The cluster's timing view then
+# lumped those wires onto its pins, and read up to 36.7 ps less setup slack
+# than the flat analysis (handoff-1). Each port keeps its buffer, and an
+# input's stands at its pin.
+set keep_port_buffers 1
+
 # clock tree and repair
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
@@ -37,6 +50,12 @@ set clock_slew 45
 set clock_skew 40
 set setup_margin 10
 set hold_margin 8
+# Hold is repaired from the global route on. In final-1 the tree's stage
+# put 8,461 hold buffers on 3,927 ends by placement's estimates, which leave
+# out the wires over the lanes, and 27,617 stood at the end (15.05% of the
+# cell area); by the global route's estimates most ends that they padded
+# then had 20 to 40 ps of hold slack over the margin.
+set cts_hold_repair 0
 # The detailed route ends after a fixed count of iterations, so that the same
 # inputs give the same route whatever the load of the machine; the time limit
 # only guards against a route that runs away.
