@@ -1,38 +1,38 @@
 name,figure,value
-wfst_cluster,bench_arcs_per_cycle,2.99
+wfst_cluster,bench_arcs_per_cycle,3.85
 wfst_cluster,bench_bist_cycles,10781
-wfst_cluster,bench_cycles,26368
+wfst_cluster,bench_cycles,26335
 wfst_cluster,bench_frame_arcs_per_cycle,0.29
 wfst_cluster,bench_mixed_arcs_per_cycle,2.32
 wfst_cluster,bench_score_beats_per_cycle,0.99
-wfst_cluster,cell_area_um2,14689.2
-wfst_cluster,core_area_um2,39560.9
-wfst_cluster,die_area_um2,349605
-wfst_cluster,excepted_endpoints,1278
-wfst_cluster,exceptions,19
-wfst_cluster,hold_slack_ns,-0.000435
+wfst_cluster,cell_area_um2,14356.4
+wfst_cluster,core_area_um2,52888.9
+wfst_cluster,die_area_um2,363182
+wfst_cluster,excepted_endpoints,1086
+wfst_cluster,exceptions,18
+wfst_cluster,hold_slack_ns,0.000629
 wfst_cluster,max_delays_ns,10.909
 wfst_cluster,period_ns,0.909
-wfst_cluster,power_mw,807.633
-wfst_cluster,setup_slack_ns,0.015067
-wfst_cluster,synth_cells,51730
-wfst_cluster,timed_endpoints,196770
-wfst_cluster,wire_length_um,2.63792e+06
-wfst_lane,bench_arcs_per_cycle,2.99
+wfst_cluster,power_mw,809.696
+wfst_cluster,setup_slack_ns,0
+wfst_cluster,synth_cells,51639
+wfst_cluster,timed_endpoints,196718
+wfst_cluster,wire_length_um,2.48906e+06
+wfst_lane,bench_arcs_per_cycle,3.85
 wfst_lane,bench_bist_cycles,10781
-wfst_lane,bench_cycles,26368
+wfst_lane,bench_cycles,26335
 wfst_lane,bench_frame_arcs_per_cycle,0.29
 wfst_lane,bench_mixed_arcs_per_cycle,2.32
 wfst_lane,bench_score_beats_per_cycle,0.99
-wfst_lane,cell_area_um2,11225.9
+wfst_lane,cell_area_um2,11237.2
 wfst_lane,core_area_um2,33907.5
 wfst_lane,die_area_um2,34707.7
 wfst_lane,excepted_endpoints,0
 wfst_lane,exceptions,2
-wfst_lane,hold_slack_ns,0.002615
+wfst_lane,hold_slack_ns,0.00808
 wfst_lane,period_ns,0.909
-wfst_lane,power_mw,98.1958
-wfst_lane,setup_slack_ns,0.020837
-wfst_lane,synth_cells,48025
-wfst_lane,timed_endpoints,150329
-wfst_lane,wire_length_um,609034
+wfst_lane,power_mw,98.5137
+wfst_lane,setup_slack_ns,0.009327
+wfst_lane,synth_cells,48453
+wfst_lane,timed_endpoints,150317
+wfst_lane,wire_length_um,583518
