@@ -326,3 +326,69 @@ Hold, overflow and DRC are not measured before clock trees and routing.
      - 0 router markers, 0 wiring faults; lane deck and LVS in the record
      - lane 11,237, top 15,413
      - The final layouts of 25 December
+   * - ndr-1
+     - uncommitted, on c575e39
+     - top
+     - global route, stopped
+     - -115.3 (global route)
+     - 
+     - 
+     - 19% of the die over what detailed routing can fill
+     - 
+     - 
+     - Final-2 and the release run
+   * - lane-trial-1
+     - uncommitted, on c575e39
+     - lane
+     - flow to GDS (4 threads)
+     - +9.3 (flow)
+     - 0
+     - +8.5 (flow)
+     - 0 edges without free tracks
+     - 0 router markers
+     - 11,148
+     - Final-2 and the release run
+   * - lane-trial-2
+     - uncommitted, on c575e39
+     - lane
+     - flow to GDS, floorplan check
+     - +9.5 (flow)
+     - 0
+     - +12.5 (flow)
+     - 0 edges without free tracks
+     - 0 router markers; chain trace failed
+     - 11,524
+     - Final-2 and the release run
+   * - final-2a
+     - uncommitted, on c575e39
+     - top
+     - detailed route, stopped after ten iterations
+     - 
+     - 
+     - 
+     - 0 edges without free tracks
+     - 740 (two M7 shorts a lower lane long)
+     - 
+     - Final-2 and the release run
+   * - final-2
+     - 733b52a
+     - both
+     - flow to GDS, routed reports, routing and floorplan checks, sign-off slack and electrical
+     - lane +4.5, top +14.3 (flow); top sign-off 0.0
+     - 0
+     - lane +8.0, top +4.1 (flow); top sign-off +0.6
+     - 0 edges without free tracks
+     - 0 router markers, 0 wiring faults
+     - lane 11,237, top 14,356
+     - Final-2 and the release run
+   * - release-1
+     - 536fca3
+     - both
+     - whole ``make signoff`` from a clean checkout
+     - lane +9.3, top 0.0 (sign-off); flat +13.0
+     - 0
+     - lane +8.1, top +0.6 (sign-off); flat +4.1
+     - 0 edges without free tracks
+     - 0 router markers; DRC and LVS pass at both levels
+     - lane 11,237, top 14,356
+     - Final-2 and the release run
