@@ -393,10 +393,25 @@ placement see the lane boundary as it will be. The tree stage removes it and
 builds the real delay. After the tree the constraints are read again, so that
 the port budgets count from the mean clock arrival. Setup repair holds
 ``scan_en`` low, since shift runs at 100 MHz; hold repair sees the scan paths
-free, at the fast corner.
+free, at the fast corner. The lane repairs hold from the tree's stage on, the
+top only from the global route on: at the tree's stage the top's estimates
+leave out the wires over the lanes, and final-1's tree stage padded 3,927
+ends that the route then left with hold to spare. The top ended with 27,617
+hold buffers in final-1 and 16,233 in final-2 (15.05% and 9.30% of the cell
+area). The lane's share did not follow such a change in a steady way (run
+record *Final-2 and the release run*), and the lane keeps its repair.
+
+The top keeps a buffer on every port, and each input's stands at its pin.
+Before final-2 repair moved the buffers of the register port and the TAP
+inputs up to about 100 µm from their pins on the west edge, and the top's
+timing view then carried that wire as load on the pin.
 
 Global routing reserves half of M1 and 40% of M2 for the cell pins and rails,
-and 15% above. Detailed routing follows, then repair on extracted wires with
+and 15% above, except the top's M7, where it keeps 40%. Over a lower lane the
+upper lanes' nets fill about half of the M7 tracks, and with 15% in reserve
+the detailed router gave two pairs of them one track each for a lane's height
+in run final-2a; with 40% the route of final-2 closed in three iterations.
+Detailed routing follows, then repair on extracted wires with
 rerouting, decap and filler cells in the flavour of their neighbours, and the
 hand-off views: DEF, netlist and one SPEF (ASAP7 has one set of extraction
 rules), and the GDS merged by KLayout from the DEF and the cells' layouts. The

@@ -84,7 +84,11 @@ derates of the constraints applied. The reference register is given with its
 early and late arrival, and the range over every register and the skew take
 each register midway between the two. The port budgets count from one register
 of each clock near the mean arrival, the reference register, and the chip
-should balance its own registers at the ports to that arrival.
+should balance its own registers at the ports to that arrival. The range over
+every register and the skew of ``core_clk`` come from release-1's skew check;
+the reference registers' arrivals and the ``reg_clk`` and ``tck`` rows come
+from signoff-2's flat analysis and were not measured again on release-1,
+whose top has a tree of its own.
 
 .. list-table:: Clock arrival inside the block, from the pin
    :header-rows: 1
@@ -97,13 +101,13 @@ should balance its own registers at the ports to that arrival.
    * - ``core_clk``
      - slow
      - 486 to 558 ps
-     - 452 to 570 ps
-     - 117.9 ps
+     - 452.0 to 567.7 ps
+     - 115.7 ps
    * - ``core_clk``
      - fast
      - 304 to 350 ps
-     - 297 to 354 ps
-     - 56.6 ps
+     - 299.1 to 351.9 ps
+     - 52.8 ps
    * - ``reg_clk``
      - slow
      - 173 to 206 ps
@@ -235,9 +239,11 @@ The static drop budget of 3% of the supply is taken whole by the cluster, from
 its bumps down: 2.0% in the top (the bumps to the lanes' pins and to the top's
 cells) and 1.0% inside each lane. The chip must therefore deliver the nominal
 supply at the bumps, with its own drop in the package and bumps outside this
-budget. The project's own analysis of run final-1 reads 1.68% in the top and
-0.84% in a lane at 1.25 times peak decode; the sign-off's drop of the lane
-read 0.29% on the same grid, and the top's has not run on it.
+budget. The project's own analysis of run release-1 reads 1.85% in the top
+and 0.84% in a lane at 1.25 times peak decode. The sign-off's drop of the
+lane reads 0.42% there, and the top's reads 3.51% (VDD) and 3.52% (VSS),
+over the top's 2.0% share, at points near the upper lanes' centres; the
+cause is not found, and the cluster is not signed off on it (README).
 
 Score stream
 ------------
@@ -398,12 +404,15 @@ must reach them as cell delays. ``make abstract-timing`` times the
 cluster's view in a shell with the port constraints of the flat analysis,
 with each reference pin's arrival moved into the port delays, and compares
 every port's slack with the flat analysis in the functional mode at the slow
-and fast corners. On the AXI, score and scan ports the two agree within 6.5 ps.
+and fast corners.
 On the register port and the TAP inputs, whose pins on the west edge reach
-long wires (up to 20 fF on the pin), the view reads up to 37 ps less setup
-slack and up to 28 ps more hold slack than the flat analysis, which misses the
-tolerance of 10 ps. Hold of those inputs should be judged with the netlist and
-SPEF. The flat side of that check writes the port constraints that the view
+long wires, the view read up to 37 ps less setup slack and up to 28 ps more
+hold slack than the flat analysis (handoff-1). Since final-2 each of these
+inputs has its buffer at its pin, and in release-1 the differences are up
+to 22.0 ps and 17.3 ps (``reg_wdata[18]``), with the ``scan_in`` ports' hold
+up to 16.1 ps optimistic: 104 of 4,340 checks miss the tolerance of 10 ps,
+while the AXI, score and ``scan_out`` ports agree within 2.7 ps. Hold of
+those inputs should be judged with the netlist and SPEF. The flat side of that check writes the port constraints that the view
 needs in the functional mode, at each corner, into ``build/flat/ports/``
-(``flat_slow.sdc`` and ``flat_fast.sdc``). The run record (Hand-off views and
-test floor) has the table.
+(``flat_slow.sdc`` and ``flat_fast.sdc``). The run records (Hand-off views
+and test floor; Final-2 and the release run) have the tables.
