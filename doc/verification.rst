@@ -205,7 +205,10 @@ burst and TAP cycle, for debugging.
        no done flag, still so past a whole test's length), one cut by
        ``trst_n`` (BIST mode and the register cleared), then a whole test,
        whose fail flags must name exactly those five lanes, and BIST mode
-       cleared, which clears the flags.
+       cleared, which clears the flags. A model finds its name by the
+       lane's instance and then the macro's path anywhere after it, so the
+       run works on the final netlists too, whose instance names below a
+       lane differ (the sign-off's gate-level runs, release-1).
      - *Test access port*, the memory test compares, resets during the
        memory test
 
