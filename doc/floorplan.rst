@@ -452,6 +452,23 @@ Every latch is a DLLx1, open while its clock is low and clocked like the
 flop before it. ASAP7's scan flop has only an inverted output, so every stage
 inverts.
 
+Once the clock tree stands, each chain is stitched again between its fixed
+points, which are its ports, the latch out of the lane and the latch between
+the two clocks. Stitched by place alone, neighbours in a chain often hang on
+different leaves of the tree, behind different clock gates, and share only
+the tree's first levels. At the fast corner such a stitch sees the leaves'
+skew and the 5% derate on all of the unshared latency, 20 to 30 ps in all,
+against about 40 ps from the clock to the flop's output, so in final-2 hold
+repair padded 6,559 of the lane's 17,747 stitches with 6,724 buffers. The new
+order keeps the flops of each stretch, takes the groups of one leaf in a
+serpentine of their centres (columns of about 20 µm, an even count of them),
+and keeps the flops of one leaf in their order from placement. Hold repair
+then sees only the steps from one leaf to the next, and a latch goes into
+any such step longer than 24 µm. The last flop of a stretch takes over the
+pin of its old successor, short of any cell that the old last flop shares
+with the function, as at a lane's output registers. ``flow/scan_order.tcl``
+does this in the tree's stage, before hold repair.
+
 Checks
 ------
 

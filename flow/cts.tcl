@@ -15,6 +15,11 @@ unset_clock_latency [all_registers -clock_pins]
 # registers close to the mean arrival that the port budgets count from.
 tool_step cts_tree
 
+# The chains now follow the tree's leaves, and buffers that fed only the
+# old stitches go.
+source flow/scan_order.tcl
+eliminate_dead_logic
+
 # Port budgets now follow the tree and its estimated wires, so the
 # constraints are read again.
 estimate_parasitics -placement

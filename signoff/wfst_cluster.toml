@@ -64,7 +64,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains, between the top's segments and the lanes, between clocks, and where placement split a long stitch"
+reason = "lockup latches of the scan chains, between the lanes and the top's segments, between clocks, where placement split a long stitch and where a chain steps between clock leaves more than 24 um apart"
 
 [[allow]]
 what = "constant_output"

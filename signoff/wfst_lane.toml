@@ -71,7 +71,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains, where a chain leaves the lane and where placement split a long stitch"
+reason = "lockup latches of the scan chains, where placement split a long stitch and where a chain steps between clock leaves more than 24 um apart"
 
 [[allow]]
 what = "unread_input"
