@@ -23,7 +23,10 @@ stage_hook grt
 estimate_parasitics -global_routing
 global_route -start_incremental
 with_scan_held {repair_timing -setup -setup_margin $setup_margin}
-repair_timing -hold -hold_margin $hold_margin
+# A level may leave hold to the repair on extracted wires after routing.
+if {![info exists grt_hold_repair] || $grt_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_OUT).congestion.rpt

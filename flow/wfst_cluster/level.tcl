@@ -50,12 +50,17 @@ set clock_slew 45
 set clock_skew 40
 set setup_margin 10
 set hold_margin 8
-# Hold is repaired from the global route on. In final-1 the tree's stage
-# put 8,461 hold buffers on 3,927 ends by placement's estimates, which leave
-# out the wires over the lanes, and 27,617 stood at the end (15.05% of the
-# cell area); by the global route's estimates most ends that they padded
-# then had 20 to 40 ps of hold slack over the margin.
+# Hold is repaired only on extracted wires after detailed routing. In
+# final-1 the tree's stage put 8,461 hold buffers on 3,927 ends by
+# placement's estimates, which leave out the wires over the lanes, and most
+# of those ends had 20 to 40 ps of hold slack over the margin by the global
+# route's estimates. Those were no better: in final-3's first trial the
+# global route's repair put 15,447 hold buffers on 2,108 ends, and two of
+# the padded paths between a slice's spare and main registers read 33 and
+# 53 ps of hold slack once routed and extracted, 14 and 17 ps of it from
+# their hold buffers.
 set cts_hold_repair 0
+set grt_hold_repair 0
 # The detailed route ends after a fixed count of iterations, so that the same
 # inputs give the same route whatever the load of the machine; the time limit
 # only guards against a route that runs away.
