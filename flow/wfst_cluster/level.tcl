@@ -49,7 +49,6 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_slew 45
 set clock_skew 40
 set setup_margin 10
-set hold_margin 8
 # Hold is repaired only on extracted wires after detailed routing. In
 # final-1 the tree's stage put 8,461 hold buffers on 3,927 ends by
 # placement's estimates, which leave out the wires over the lanes, and most
@@ -61,6 +60,9 @@ set hold_margin 8
 # their hold buffers.
 set cts_hold_repair 0
 set grt_hold_repair 0
+# That repair works to half this margin. Release-1's sign-off read the
+# top's worst hold path 3.5 ps below the flow's own figure, so it keeps 8 ps.
+set hold_margin 16
 # The detailed route ends after a fixed count of iterations, so that the same
 # inputs give the same route whatever the load of the machine; the time limit
 # only guards against a route that runs away.
