@@ -1874,14 +1874,28 @@ package wfst_bench;
       Graph graph;
       logic [63:0] start_arcs[$];
       int group[$];
+      bit index_used[128];
       graph = new();
+
+      // Below state 512 the bank fold never exceeds 3, so banks 4 and 5 find
+      // their states higher up. Every state below the start state has one line.
       for (int r = 0; r < 4; r++)
-        graph.region[r] = 512;
+        graph.region[r] = 4096;
+      foreach (index_used[i])
+        index_used[i] = 0;
+
+      // Each group state takes its own index of the smallest cache (128
+      // lines), so frame 2 runs on hits at every ARC_LANES.
       for (int bank = 0; bank < ARC_LANES; bank++) begin
         group.delete();
-        for (int state = 0; state < 256 && group.size() < 12; state++)
-          if (slot_of(24'(state)) / 128 == bank)
+        for (int state = 0; state < 4096 && group.size() < 12; state++)
+          if (slot_of(24'(state)) / 128 == bank && !index_used[state % 128]) begin
             group.push_back(state);
+            index_used[state % 128] = 1;
+          end
+        if (group.size() < 12)
+          fail($sformatf("bench: bank %0d has %0d states below 4,096 for its group, expected 12", bank,
+                         group.size()));
         foreach (group[i]) begin
           logic [63:0] arcs[$];
           for (int a = 0; a < 4; a++)
@@ -1892,9 +1906,9 @@ package wfst_bench;
         end
       end
       start_arcs[start_arcs.size()-1][63] = 1;
-      graph.add_state(24'd1024, start_arcs, rng);
+      graph.add_state(24'd4096, start_arcs, rng);
 
-      settings.start_state = 1024;
+      settings.start_state = 4096;
       settings.beam_init = 16'hFFFF;
       settings.beam_min = 16'hFFFF;
       settings.beam_max = 16'hFFFF;
