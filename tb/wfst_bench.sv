@@ -1928,37 +1928,52 @@ package wfst_bench;
     // Finding 3: all arcs pass, 512 tokens to 512 distinct slots
     task hazard_all_pass(int streams[$]);
       Graph graph;
+      int used[$];
       int order[$];
       int first[$];
+      bit slot_taken[int];
       logic [63:0] start_arcs[$];
       graph = new();
       graph.layout(0, 512, 0, 0, 0, 0, 5, rng);
-      for (int s = 0; s < 512; s++)
-        order.push_back(s);
-      for (int i = 0; i < 512; i++) begin
+
+      // States 0 to 511 take 512 distinct slots from ARC_LANES 4 up. The
+      // table holds 128 x ARC_LANES slots, so at 2 and 3 only the first
+      // state of each slot is used, which fills the table.
+      for (int s = 0; s < 512 && used.size() < 128 * ARC_LANES; s++)
+        if (!slot_taken.exists(slot_of(24'(s)))) begin
+          slot_taken[slot_of(24'(s))] = 1;
+          used.push_back(s);
+        end
+      if (used.size() != (ARC_LANES < 4 ? 128 * ARC_LANES : 512))
+        fail($sformatf("bench: all-pass case finds %0d distinct slots", used.size()));
+
+      foreach (used[i])
+        order.push_back(used[i]);
+      for (int i = 0; i < used.size(); i++) begin
         int swap;
         int held;
-        swap = i + int'(rng.below(512 - i));
+        swap = i + int'(rng.below(used.size() - i));
         held = order[i];
         order[i] = order[swap];
         order[swap] = held;
       end
-      for (int i = 0; i < 128; i++)
+      for (int i = 0; i < used.size() / 4; i++)
         first.push_back(order[4 * i]);
-      for (int s = 0; s < 512; s++) begin
+      foreach (used[u]) begin
         logic [63:0] arcs[$];
         int slot;
         slot = -1;
         foreach (first[i])
-          if (first[i] == s)
+          if (first[i] == used[u])
             slot = i;
         for (int a = 0; a < 4; a++)
-          arcs.push_back(make_arc(24'(slot >= 0 ? order[4 * slot + a] : rng.below(512)), 16'(rng.range(0, 100)),
-                                  11'(rng.below(2048)), 0, a == 3));
-        graph.place(24'(s), arcs, 1, rng);
+          arcs.push_back(make_arc(24'(slot >= 0 ? order[4 * slot + a] : used[rng.below(used.size())]),
+                                  16'(rng.range(0, 100)), 11'(rng.below(2048)), 0, a == 3));
+        graph.place(24'(used[u]), arcs, 1, rng);
       end
       foreach (first[i])
-        start_arcs.push_back(make_arc(24'(first[i]), 16'(rng.range(0, 100)), 11'(rng.below(2048)), 0, i == 127));
+        start_arcs.push_back(make_arc(24'(first[i]), 16'(rng.range(0, 100)), 11'(rng.below(2048)), 0,
+                                      i == first.size() - 1));
       graph.add_state(24'd1024, start_arcs, rng);
 
       // Nearly every line is a miss, so a short read latency keeps the run short.
@@ -1972,7 +1987,7 @@ package wfst_bench;
       flush();
       foreach (streams[i])
         reg_write(REG_STREAM_RESET, streams[i]);
-      send_all_pass(streams, 0);
+      send_all_pass(streams, 0, used.size());
       foreach (streams[i])
         while (recorded_count[streams[i]] == 0)
           @(negedge sys.core_clk);
@@ -1986,12 +2001,12 @@ package wfst_bench;
       foreach (lane_overlap[l])
         lane_overlap[l] = 0;
       scores.lane_aware = 0;
-      send_all_pass(streams, 1);
+      send_all_pass(streams, 1, used.size());
       while (!scores.idle())
         @(negedge sys.core_clk);
       foreach (streams[i])
         send(mixed_stream_block(fresh_stream(streams[i] >> 7), 77, rng, 100));
-      send_all_pass(streams, 2);
+      send_all_pass(streams, 2, used.size());
       for (int i = 0; i < 20000 && !lanes_overlapped(streams); i++)
         @(negedge sys.core_clk);
       foreach (streams[i])
@@ -2011,13 +2026,14 @@ package wfst_bench;
       scores.lane_aware = 1;
     endtask
 
-    task send_all_pass(int streams[$], int frame);
+    task send_all_pass(int streams[$], int frame, int state_count);
       FrameResult expected;
       foreach (streams[i]) begin
         send(normal_block(streams[i], rng, 100));
         expected = pending[streams[i]].frames[pending[streams[i]].frames.size()-1];
-        if (frame == 1 && expected.survivors.size() != 512)
-          fail($sformatf("bench: all-pass case predicts %0d survivors", expected.survivors.size()));
+        if (frame == 1 && expected.survivors.size() != state_count)
+          fail($sformatf("bench: all-pass case predicts %0d survivors, expected %0d", expected.survivors.size(),
+                         state_count));
       end
     endtask
 
