@@ -1,12 +1,19 @@
-# The RTL at both ends of the accepted ARC_LANES range: lint, elaboration and a short bench run
+# The RTL at other values of ARC_LANES: lint, elaboration and short bench runs
 
 .PHONY: arc-lanes
 
 # The workload run assumes that its 256 one-line states fit the arc cache,
 # which holds 128 lines at ARC_LANES = 2, so random traffic is run instead.
-ARC_LANES_VALUES := 2 6
-ARC_LANES_RUN ?= +test=traffic +seed=2
+# The hazards run fills every token bank in turn, an odd number of them at 3
+# and 5. Banks 4 and 5 take their states from above 511.
+ARC_LANES_RUNS := 2:traffic 3:hazards 5:hazards 6:traffic 6:hazards
+ARC_LANES_RUN_traffic ?= +test=traffic +seed=2
+ARC_LANES_RUN_hazards ?= +test=hazards
 ARC_LANES_DIR := build/arc-lanes
+
+arc_lanes_value = $(word 1,$(subst :, ,$(1)))
+arc_lanes_test = $(word 2,$(subst :, ,$(1)))
+ARC_LANES_VALUES := $(sort $(foreach pair,$(ARC_LANES_RUNS),$(call arc_lanes_value,$(pair))))
 
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -39,23 +46,28 @@ $(ARC_LANES_DIR)/$(1)/elaborate.log: $(ARC_LANES_DIR)/$(1)/wfst_pkg.sv $(BENCH_R
 
 $(ARC_LANES_DIR)/$(1)/bench.f: $(ARC_LANES_DIR)/$(1)/lint.log $(BENCH_TB)
 	printf '%s\n' $(BENCH_CELLS) $(BENCH_MODELS) $(call arc_lanes_rtl,$(1)) $(BENCH_TB) > $$@
-
-# A run passes as in sign-off: its last verdict is BENCH PASS, and no BENCH
-# FAIL was printed. The simulator's own exit code counts as well.
-$(ARC_LANES_DIR)/$(1)/run.log: $(ARC_LANES_DIR)/$(1)/bench.f FORCE
-	$$(call simulate,$$<,wfst_tb,$(ARC_LANES_RUN) +period_ns=0.909) > $$@.new 2>&1 \
-	  || { tail -n 20 $$@.new; echo "ARC_LANES = $(1): the simulator failed, see $$@.new"; exit 1; }
-	@grep -E '^(ERROR|FIGURE)' $$@.new | head -n 20
-	@! grep -q '^BENCH FAIL' $$@.new && [ "$$$$(grep -E '^BENCH (PASS|FAIL)' $$@.new | tail -n 1)" = "BENCH PASS" ] \
-	  || { echo "ARC_LANES = $(1): $(ARC_LANES_RUN) failed, see $$@.new"; exit 1; }
-	@mv $$@.new $$@
-	@echo "ARC_LANES = $(1): $(ARC_LANES_RUN) passed"
 endef
 $(foreach value,$(ARC_LANES_VALUES),$(eval $(call arc_lanes_rules,$(value))))
 
-# one value after the other, since each run takes the four threads
+# A run passes as in sign-off: its last verdict is BENCH PASS, and no BENCH
+# FAIL was printed. The simulator's own exit code counts as well.
+# $(1) value of ARC_LANES, $(2) run name
+define arc_lanes_run
+$(ARC_LANES_DIR)/$(1)/$(2).log: $(ARC_LANES_DIR)/$(1)/bench.f FORCE
+	$$(call simulate,$$<,wfst_tb,$$(ARC_LANES_RUN_$(2)) +period_ns=0.909) > $$@.new 2>&1 \
+	  || { tail -n 20 $$@.new; echo "ARC_LANES = $(1): the simulator failed, see $$@.new"; exit 1; }
+	@grep -E '^(ERROR|FIGURE)' $$@.new | head -n 20
+	@! grep -q '^BENCH FAIL' $$@.new && [ "$$$$(grep -E '^BENCH (PASS|FAIL)' $$@.new | tail -n 1)" = "BENCH PASS" ] \
+	  || { echo "ARC_LANES = $(1): $$(ARC_LANES_RUN_$(2)) failed, see $$@.new"; exit 1; }
+	@mv $$@.new $$@
+	@echo "ARC_LANES = $(1): $$(ARC_LANES_RUN_$(2)) passed"
+endef
+$(foreach pair,$(ARC_LANES_RUNS),$(eval $(call arc_lanes_run,$(call arc_lanes_value,$(pair)),$(call arc_lanes_test,$(pair)))))
+
+# one run after the other, since each run takes the four threads
 .NOTPARALLEL: arc-lanes
-arc-lanes: $(foreach value,$(ARC_LANES_VALUES),$(ARC_LANES_DIR)/$(value)/elaborate.log $(ARC_LANES_DIR)/$(value)/run.log)
+arc-lanes: $(foreach value,$(ARC_LANES_VALUES),$(ARC_LANES_DIR)/$(value)/elaborate.log) \
+  $(foreach pair,$(ARC_LANES_RUNS),$(ARC_LANES_DIR)/$(call arc_lanes_value,$(pair))/$(call arc_lanes_test,$(pair)).log)
 
 # The workload run with the lane counters, which attribute every decode cycle
 # short of four arcs to one cause. They reach inside the lanes, so the
