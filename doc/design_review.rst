@@ -151,8 +151,8 @@ marked planned.
      - minor
      - Banks are selected modulo ``ARC_LANES``, a line stays four arcs, and
        the plan gives the mapping at every value.
-     - ``make arc-lanes`` in CI (lint, elaboration and one bench run at
-       ``ARC_LANES`` 2 and 6)
+     - ``make arc-lanes`` in CI (lint and elaboration at ``ARC_LANES`` 2, 3,
+       5 and 6, ``traffic`` at 2 and 6, ``hazards`` at 3, 5 and 6)
    * - 13
      - If the scheduler dispatches streams in its own order, a lane can wait
        for a block that sits behind another lane's beats, which deadlocks the
@@ -256,9 +256,15 @@ marked planned.
        whose fold never exceeds 3, so at ``ARC_LANES`` 5 and 6 banks 4 and 5
        are never filled, and sizes 3 and 5 are never simulated.
      - minor
-     - Not fixed yet: the search should reach state 4,095 and fail on a short
-       group, and ``make arc-lanes`` should add size 3 with ``hazards``.
-     - planned (listed in the README)
+     - The search reaches state 4,095, with the start state and the region
+       bounds moved to 4,096, and a group short of twelve states fails the
+       run. ``make arc-lanes`` runs ``hazards`` at 3, 5 and 6. At 2 and 3 the
+       all-pass case of that run now sends one state to each of the 128 x
+       ``ARC_LANES`` slots, where it sent 512 states to a smaller table and
+       failed its own count.
+     - bench run ``hazards`` at ``ARC_LANES`` 3, 4, 5 and 6 (``make
+       arc-lanes`` and the default run), which fails at 6 with the search
+       capped at state 255
    * - 24
      - States 129 *m* (stride 0x81, and 0x84, 0x90, 0x102, 0x108, 0x120) all
        fall in bank 0, which the old bank spread over four, so such a graph

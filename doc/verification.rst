@@ -175,7 +175,8 @@ burst and TAP cycle, for debugging.
        bench also checks the model's winner of each pattern. Then a frame
        whose every continuation costs more than the beam, and, in lanes 0,
        2, 4 and 6 at once, 512 tokens to 512 slots with every arc passing,
-       then 2,048 tokens recombined into them. Between the two, writes stop
+       then 2,048 tokens recombined into them (at ``ARC_LANES`` 2 and 3, 256
+       and 384 tokens, one to each slot). Between the two, writes stop
        while each lane decodes a fresh stream with a malformed block beside
        the eight waiting spill bursts of its last stream-frame, and a miss
        of that decode must be seen before the older record. The fresh
@@ -189,7 +190,9 @@ burst and TAP cycle, for debugging.
        same line. Last, a fresh stream in every lane runs three frames
        over groups of twelve states whose arcs stay in their group and whose
        slots share one bank, so the third frame fills each bank's queue in
-       turn on cache hits.
+       turn on cache hits. The groups are taken from states 0 to 4,095, each
+       on its own cache index, and a group short of twelve states fails the
+       run.
      - review findings 1, 2 and 3, the decode overlap of *Decoding a
        stream-frame*, two lanes on one line
    * - ``+test=spill``
@@ -497,15 +500,61 @@ the sign-off's bench may not do, so the sign-off builds the bench without it.
 Other values of ARC_LANES
 -------------------------
 
-``make arc-lanes`` lints the RTL at ``ARC_LANES`` = 2 and 6 with Verilator's
-default warnings, elaborates it with the cells and macros as black boxes,
-and runs ``+test=traffic +seed=2`` at each value in the simulator. It
-changes only a copy of the package under ``build/arc-lanes/``, and a run
-passes when its last verdict is ``BENCH PASS``. The workload run cannot stand
-in, because its 256 one-line states overflow the 128 lines that the arc
-cache keeps at ``ARC_LANES`` = 2. At 97126eb with uncommitted bench
-changes both values linted without a warning, elaborated, and passed their
-run of 24 stream-frames, in 90 s for the whole target from an empty folder.
-The target was also run with ``ARC_LANES_RUN=+test=no_such_run``, which the
-bench reports as an unknown test, and it stopped with an error at the first
-value.
+``make arc-lanes`` lints the RTL at ``ARC_LANES`` = 2, 3, 5 and 6 with
+Verilator's default warnings, elaborates it with the cells and macros as black
+boxes, and runs the bench in the simulator at each value. It changes only a
+copy of the package under ``build/arc-lanes/``, and a run passes when its last
+verdict is ``BENCH PASS``. The workload run cannot stand in, because its 256
+one-line states overflow the 128 lines that the arc cache keeps at
+``ARC_LANES`` = 2. ``hazards`` fills every token bank in turn, so it covers an
+odd bank count at 3 and 5 and banks 4 and 5, whose group states lie above
+511, at 6. At 2 and 3 its all-pass case fits the table's 256 and 384 slots.
+
+The runs below passed on the tree committed as eec5401.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ARC_LANES``
+     - run
+     - stream-frames
+     - core cycles
+     - wall time
+   * - 2
+     - ``traffic +seed=2``
+     - 24
+     - 7,099
+     - 3 to 5 s
+   * - 3
+     - ``hazards``
+     - 50
+     - 28,319
+     - 8 to 13 s
+   * - 5
+     - ``hazards``
+     - 50
+     - 32,149
+     - 12 to 14 s
+   * - 6
+     - ``traffic +seed=2``
+     - 24
+     - 7,077
+     - 5 to 6 s
+   * - 6
+     - ``hazards``
+     - 50
+     - 33,528
+     - 13 to 19 s
+
+From an empty folder the whole target took 183 s, and the earlier pair of
+``traffic`` runs alone took 77 s just before it, both while other jobs kept
+the load average near 20 on the machine's 15 cores. Most of the added time
+is the lint and the elaboration of 3 and 5, 23 to 35 s for each value.
+
+Two checks were seen to fail. The target stopped at ``ARC_LANES`` = 3 while
+the all-pass case still expected 512 survivors, with the run's own errors
+printed. A copy of the bench whose group search stopped at state 255 failed
+``hazards`` at 6 with banks 4 and 5 empty, where the bench before this
+search passed the same run in 32,825 core cycles without filling either
+bank. At ``ARC_LANES`` = 4 the groups, and the run's 30,715 core cycles, are
+unchanged.
