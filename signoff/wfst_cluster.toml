@@ -111,6 +111,13 @@ modes = ["func", "bist"]
 reason = "the reset bypass selects the pin at the synchronizer's output register only in shift and capture; in func and bist the constraints hold the select low, so the register takes the synchronized reset"
 
 [[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+to = ["u_test.u_reg_reset.out_q"]
+modes = ["func", "bist"]
+reason = "the reset bypass selects the pin at the synchronizer's output register only in shift and capture; in func and bist the constraints hold the select low, so the register takes the synchronized reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["regs_reset_n"]
 reason = "the register block's core reset enters reg_clk only through the two-stage synchronizer that tells the register port that the core is up"
