@@ -42,12 +42,9 @@ define content_stamp
 endef
 
 # run one step, keep its log, show the end of it on a failure
-# The layout tool's output goes through a pipe: written straight to the log
-# file, its messages once overwrote part of the routing summary that the
-# route check reads.
 define run_step
 	@echo "== $(2)"
-	@set -o pipefail; $(1) 2>&1 | cat > $(2).log || { tail -n 40 $(2).log; exit 1; }
+	@$(1) > $(2).log 2>&1 || { tail -n 40 $(2).log; exit 1; }
 endef
 
 # views of each level
