@@ -381,6 +381,18 @@ bump's rail that lies wholly under its pad, and our own analysis reads the
 same file. The platform gives M8 and M9 no resistance, so both take the
 extraction rules' values, and the sign-off uses about 0.4 Ω a square.
 
+The sign-off's drop analysis of the top feeds each lane's whole current in
+at the middle of each of the lane's supply-pin shapes. Those are straps
+across the lane's whole width, so the analysis sees each lane draw 141 mA
+along one line down its middle, 5 to 6 µm from the nearest M7 straps.
+Release-1 failed there at 3.51% (VDD) and 3.52% (VSS), while the top's own
+cells read at most 1.25% in the same run and our own analysis, which spreads
+each lane's current over its pins, read 1.85%. A trial strap over each
+lane's middle took the sign-off's figure only to 2.56%. The grid stays
+designed for the lanes' real load, and the sign-off's figure is listed as a
+limit of the command (run record *Hold buffers at their cause, and the
+top's drop in sign-off*).
+
 Clock tree and routing
 ----------------------
 
@@ -393,13 +405,17 @@ placement see the lane boundary as it will be. The tree stage removes it and
 builds the real delay. After the tree the constraints are read again, so that
 the port budgets count from the mean clock arrival. Setup repair holds
 ``scan_en`` low, since shift runs at 100 MHz; hold repair sees the scan paths
-free, at the fast corner. The lane repairs hold from the tree's stage on, the
-top only from the global route on: at the tree's stage the top's estimates
-leave out the wires over the lanes, and final-1's tree stage padded 3,927
-ends that the route then left with hold to spare. The top ended with 27,617
-hold buffers in final-1 and 16,233 in final-2 (15.05% and 9.30% of the cell
-area). The lane's share did not follow such a change in a steady way (run
-record *Final-2 and the release run*), and the lane keeps its repair.
+free, at the fast corner. The lane repairs hold from the tree's stage on, after
+its chains have been stitched again by clock leaf (section *Scan*), and its
+hold buffers fell from 10,579 to 4,580 (7.55% to 3.71% of the cell area). The
+top repairs hold only on extracted wires after detailed routing, to 8 ps. Its
+estimates before routing were far more pessimistic on hold than the routed
+layout: final-1's tree stage padded 3,927 ends that the route then left with
+hold to spare, and in final-3's first trial the global route's repair put
+15,447 buffers on 2,108 ends. The top's hold buffers went from 27,617 in
+final-1 and 16,233 in final-2 to 4,530 in final-3 (15.05%, 9.30% and 2.68%
+of the cell area; run record *Hold buffers at their cause, and the top's
+drop in sign-off*).
 
 The top keeps a buffer on every port, and each input's stands at its pin.
 Before final-2 repair moved the buffers of the register port and the TAP

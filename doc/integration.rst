@@ -85,10 +85,11 @@ early and late arrival, and the range over every register and the skew take
 each register midway between the two. The port budgets count from one register
 of each clock near the mean arrival, the reference register, and the chip
 should balance its own registers at the ports to that arrival. The range over
-every register and the skew of ``core_clk`` come from release-1's skew check;
-the reference registers' arrivals and the ``reg_clk`` and ``tck`` rows come
-from signoff-2's flat analysis and were not measured again on release-1,
-whose top has a tree of its own.
+every register and the skew of ``core_clk`` come from the skew check of
+final-3, the layout of release-2; the reference registers' arrivals and the
+``reg_clk`` and ``tck`` rows come from signoff-2's flat analysis and were not
+measured again since, so they are out of date. The skew at the slow corner is
+over the specification's 120 ps (README, open list).
 
 .. list-table:: Clock arrival inside the block, from the pin
    :header-rows: 1
@@ -101,13 +102,13 @@ whose top has a tree of its own.
    * - ``core_clk``
      - slow
      - 486 to 558 ps
-     - 452.0 to 567.7 ps
-     - 115.7 ps
+     - 434.0 to 559.9 ps
+     - 125.9 ps
    * - ``core_clk``
      - fast
      - 304 to 350 ps
-     - 299.1 to 351.9 ps
-     - 52.8 ps
+     - 283.7 to 341.9 ps
+     - 58.3 ps
    * - ``reg_clk``
      - slow
      - 173 to 206 ps
@@ -239,11 +240,13 @@ The static drop budget of 3% of the supply is taken whole by the cluster, from
 its bumps down: 2.0% in the top (the bumps to the lanes' pins and to the top's
 cells) and 1.0% inside each lane. The chip must therefore deliver the nominal
 supply at the bumps, with its own drop in the package and bumps outside this
-budget. The project's own analysis of run release-1 reads 1.85% in the top
-and 0.84% in a lane at 1.25 times peak decode. The sign-off's drop of the
-lane reads 0.42% there, and the top's reads 3.51% (VDD) and 3.52% (VSS),
-over the top's 2.0% share, at points near the upper lanes' centres; the
-cause is not found, and the cluster is not signed off on it (README).
+budget. The project's own analysis of final-3, the layout of release-2,
+reads 1.75% in the top and 0.83% in a lane at 1.25 times peak decode. The
+sign-off's drop of the lane reads 0.32% there. The top's reads 3.51% (VDD)
+and 3.52% (VSS), over the top's 2.0% share, because the sign-off command
+feeds each lane's whole current in along one line down the lane's middle
+(the middles of its supply straps), where the real lane draws it over its
+whole area. The cluster is not signed off on it (README).
 
 Score stream
 ------------
@@ -408,11 +411,14 @@ and fast corners.
 On the register port and the TAP inputs, whose pins on the west edge reach
 long wires, the view read up to 37 ps less setup slack and up to 28 ps more
 hold slack than the flat analysis (handoff-1). Since final-2 each of these
-inputs has its buffer at its pin, and in release-1 the differences are up
-to 22.0 ps and 17.3 ps (``reg_wdata[18]``), with the ``scan_in`` ports' hold
-up to 16.1 ps optimistic: 104 of 4,340 checks miss the tolerance of 10 ps,
-while the AXI, score and ``scan_out`` ports agree within 2.7 ps. Hold of
-those inputs should be judged with the netlist and SPEF. The flat side of that check writes the port constraints that the view
+inputs has its buffer at its pin. On final-3, the layout of release-2, the
+differences are up to 30.8 ps in setup and 23.7 ps in hold
+(``reg_wdata[16]``), with the ``scan_in`` ports' hold up to 18.7 ps and
+``score_valid`` 17.0 ps in setup optimistic: 72 of 4,340 checks miss the
+tolerance of 10 ps, while the AXI, TAP and ``scan_out`` ports agree within
+3.3 ps. At the fast corner the view reads hold slack of -0.2 to -1.3 ps on
+the AXI and score inputs, where the flat analysis reads +0.3 to +1.5 ps.
+Timing of those inputs should be judged with the netlist and SPEF. The flat side of that check writes the port constraints that the view
 needs in the functional mode, at each corner, into ``build/flat/ports/``
 (``flat_slow.sdc`` and ``flat_fast.sdc``). The run records (Hand-off views
 and test floor; Final-2 and the release run) have the tables.

@@ -682,7 +682,10 @@ each balanced to a flop, so the chains differ by at most two flops (0.1%)
 against the specification's limit of 3%. A load of 2,280 bits takes 22.8 µs at
 100 MHz. Chains are stitched in placement order, and the top segments behind
 lane *m* are drawn from flops under its column, which keeps every stitch but
-those at the lockup latches under the specification's 40 µm.
+those at the lockup latches under the specification's 40 µm. Once the clock
+tree stands, each segment is put in order of the tree's leaves, with the
+flops of one leaf in placement order, so that few stitches join flops on
+different clock buffers and need hold repair.
 
 Throughput
 ~~~~~~~~~~

@@ -40,7 +40,9 @@ segments: the lane segment of 2,218 or 2,219 flops, entered straight from
 ``scan_in[k]``, and then 329 or 330 flops of the top, the last of which drives
 ``scan_out[k]``. A lockup latch sits where the chain leaves the lane, and
 further latches break stitches that run far, in the top as well as inside the
-lanes.
+lanes. Inside each segment the flops follow the leaves of the clock tree,
+one leaf's flops after another, so most stitches join two flops on the same
+clock buffer.
 
 .. list-table:: Summary, final netlists
    :header-rows: 1
@@ -58,20 +60,20 @@ lanes.
      - 2,547
      - 2,549
      - 0.08%
-     - 115
+     - 543
    * - lane alone
      - 8
      - 17,747
      - 2,218
      - 2,219
      - 0.05%
-     - 5
+     - 55
 
 The cluster's 163,087 scan flops are 21,111 of the top and 17,747 in each
-lane. Of the 115 latches, 75 are the top's: 64 after the lanes, one where
-chain 0 passes from ``reg_clk`` to ``core_clk`` flops, and ten that break long
-stitches. The other 40, five in each lane, break long stitches inside the
-lanes. Every latch is open while its clock is low and
+lane. Of the 543 latches, 103 are the top's: 64 after the lanes, one where
+chain 0 passes from ``reg_clk`` to ``core_clk`` flops, and 38 that break long
+stitches between clock leaves. The other 440, 55 in each lane, do the same
+inside the lanes. Every latch is open while its clock is low and
 follows a flop on the same clock, so it adds no shift cycle.
 
 The flops of the TAP, the test-control register, the BIST start and status
@@ -129,14 +131,14 @@ Example: chain 5
 
 The chain list has this line for chain 5::
 
-   chain 5 length 2549 inversions 2559 latches 6 output inverted
+   chain 5 length 2549 inversions 2557 latches 6 output inverted
      ports scan_in[5] scan_out[5] segments g_lane[0].u_lane:2219 top:330
 
 A bit on ``scan_in[5]`` passes the 2,219 flops of segment 5 in lane 0, the
 latch ``scan_lockup_out_5`` and 330 top flops, the last of which drives
 ``scan_out[5]``; five more latches break long stitches on the way. The chain
-has 2,549 flops and ten inverters that repair put between flops (the chain
-list names each), so 2,559 inverting stages. A 1 applied before the first of 2,549
+has 2,549 flops and eight inverters that repair put between flops (the chain
+list names each), so 2,557 inverting stages. A 1 applied before the first of 2,549
 edges is therefore seen as 0 on ``scan_out[5]`` at the falling edge after the
 2,549th, and a pattern that should leave 1 in the chain's last flop is read
 as 0.

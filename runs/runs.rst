@@ -392,3 +392,80 @@ Hold, overflow and DRC are not measured before clock trees and routing.
      - 0 router markers; DRC and LVS pass at both levels
      - lane 11,237, top 14,356
      - Final-2 and the release run
+   * - stitch-1a
+     - bb93932 (before its last fix)
+     - lane
+     - flow to GDS and routed reports
+     - -408.9 (a latch into ``rd_ar_addr[7]``)
+     - -1,841
+     - +12.2
+     - 0 edges without free tracks
+     - 0 router markers
+     - lane 10,783
+     - Hold buffers at their cause, and the top's drop in sign-off
+   * - stitch-1
+     - bb93932 (before its last fix)
+     - cluster, on stitch-1a's lane
+     - flow to GDS and routed reports
+     - -269.0 (stitch-1a's latch, through the lane's view)
+     - 
+     - 
+     - 
+     - 0 router markers
+     - top 14,395
+     - Hold buffers at their cause, and the top's drop in sign-off
+   * - final-3a
+     - 8ee51f3
+     - cluster
+     - flow to GDS, routed reports, routing check
+     - +5.5
+     - 0
+     - +4.1
+     - 0 edges without free tracks
+     - 0 router markers
+     - top 13,377
+     - Hold buffers at their cause, and the top's drop in sign-off
+   * - ir-centre-1
+     - release-1's database
+     - cluster
+     - the sign-off's VDD drop script run again by hand with an M7 strap over each lane's middle
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Hold buffers at their cause, and the top's drop in sign-off
+   * - final-3
+     - 4301adb
+     - both
+     - flow to GDS, routed reports, floorplan, scan and routing checks
+     - lane +13.1, top +5.5 (flow)
+     - 0
+     - lane +11.9, top +8.1 (flow)
+     - 0 edges without free tracks
+     - 0 router markers
+     - lane 10,785, top 13,437
+     - Hold buffers at their cause, and the top's drop in sign-off
+   * - bench-23
+     - 81719bd
+     - both
+     - the sign-off command's bench, coverage and mutants (``--only``) with the bench of review item 23
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Hold buffers at their cause, and the top's drop in sign-off
+   * - release-2
+     - 4301adb
+     - both
+     - whole ``make signoff`` from a clean checkout
+     - lane +12.7, top +2.4 (sign-off); flat +5.5
+     - 0
+     - lane +11.2, top +3.6 (sign-off); flat +0.3
+     - 0 edges without free tracks
+     - 0 router markers; DRC and LVS pass at both levels
+     - lane 10,785, top 13,437
+     - Hold buffers at their cause, and the top's drop in sign-off
