@@ -160,7 +160,7 @@ Final-3
      - 14,356
      - 13,437
 
-The lane's final netlist is equivalent to its RTL (eqcheck, both steps), its
+The lane's final netlist is equivalent to its RTL (both proof steps), its
 eight chains trace through all 17,747 flops at 2,218 and 2,219 flops, and no
 stitch away from a latch exceeds 40 µm. The restitch removed the lane's five
 placement latches and added 55 between leaves.
