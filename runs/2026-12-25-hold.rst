@@ -164,7 +164,7 @@ The lane's final netlist is equivalent to its RTL (both proof steps), its
 eight chains trace through all 17,747 flops at 2,218 and 2,219 flops, and no
 stitch away from a latch exceeds 40 µm. The restitch removed the lane's five
 placement latches and added 55 between leaves. The top's final netlist of
-final-3 is equivalent to its RTL too (``make equivalence`` for the top).
+final-3 is equivalent to its RTL too (both proof steps).
 
 The top's drop in sign-off
 --------------------------
