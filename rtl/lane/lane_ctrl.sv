@@ -60,10 +60,10 @@ module lane_ctrl
   output logic [COST_W-1:0]     spill_best,
   output logic                  spill_fresh,
   output logic [2:0]            spill_flags,
-  output logic [15:0]           spill_arcs,
-  output logic [15:0]           spill_decode_cycles,
-  output logic [15:0]           spill_frame_cycles,
-  output logic [15:0]           spill_misses,
+  output logic [17:0]           spill_arcs,
+  output logic [31:0]           spill_decode_cycles,
+  output logic [31:0]           spill_frame_cycles,
+  output logic [16:0]           spill_misses,
   output logic [COUNT_W-1:0]    spill_collisions
 );
 
@@ -83,16 +83,14 @@ module lane_ctrl
   logic                decode_end;
 
   // stream-frame counters
-  // counters stop one past the largest reported value
-  logic [16:0]         frame_cycles_q;
-  logic [16:0]         decode_clock_q;
+  logic [31:0]         frame_cycles_q;
+  logic [31:0]         decode_clock_q;
   logic                issued_q;
-  logic [15:0]         decode_cycles_q;
-  logic [15:0]         arcs_q;
-  logic [15:0]         misses_q;
+  logic [31:0]         decode_cycles_q;
+  logic [17:0]         arcs_q;
+  logic [16:0]         misses_q;
   logic                read_error_q;
   logic                format_error_q;
-  logic [16:0]         arcs_sum;
 
   // drained stream-frame waiting for the spill unit
   logic                drain_q;
@@ -101,10 +99,10 @@ module lane_ctrl
   logic [BEAM_W-1:0]   drain_beam_q;
   logic                drain_fresh_q;
   logic [2:0]          drain_flags_q;
-  logic [15:0]         drain_arcs_q;
-  logic [15:0]         drain_decode_cycles_q;
-  logic [15:0]         drain_frame_cycles_q;
-  logic [15:0]         drain_misses_q;
+  logic [17:0]         drain_arcs_q;
+  logic [31:0]         drain_decode_cycles_q;
+  logic [31:0]         drain_frame_cycles_q;
+  logic [16:0]         drain_misses_q;
 
   assign cmd_open = (phase_q == IDLE);
   assign start = take_valid && (phase_q == IDLE);
@@ -159,9 +157,10 @@ module lane_ctrl
   // is still between its decode and its stored context.
   assign reload_hold = (drain_q && drain_stream_q == stream_q) || (spill_busy && spill_stream == stream_q);
 
-  // counters from dispatch to the end of the decode, saturating
-  assign arcs_sum = {1'b0, arcs_q} + 17'(arcs_evaluated);
-
+  // Counters from dispatch to the end of the decode. A frame evaluates at most
+  // 512 x 64 x 4 arcs and misses at most once per sub-line request, 512 x 64
+  // x 2 times, so neither count can overflow. The cycle counts wrap at 2^32,
+  // like the cluster's counters that add them.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       frame_cycles_q <= '0;
@@ -173,20 +172,20 @@ module lane_ctrl
       read_error_q <= 1'b0;
       format_error_q <= 1'b0;
     end else begin
-      if (phase_q != IDLE && !frame_cycles_q[16]) begin
+      if (phase_q != IDLE) begin
         frame_cycles_q <= frame_cycles_q + 1'b1;
       end
       if (line_issued && !issued_q) begin
         issued_q <= 1'b1;
-        decode_clock_q <= 17'd1;
-      end else if (issued_q && !decode_clock_q[16]) begin
+        decode_clock_q <= 32'd1;
+      end else if (issued_q && phase_q == DECODE) begin
         decode_clock_q <= decode_clock_q + 1'b1;
       end
       if (units_evaluating) begin
-        decode_cycles_q <= decode_clock_q[16] ? 16'hFFFF : decode_clock_q[15:0];
+        decode_cycles_q <= decode_clock_q;
       end
-      arcs_q <= arcs_sum[16] ? 16'hFFFF : arcs_sum[15:0];
-      if (miss && misses_q != '1) begin
+      arcs_q <= arcs_q + 18'(arcs_evaluated);
+      if (miss) begin
         misses_q <= misses_q + 1'b1;
       end
       if (read_error) begin
@@ -230,7 +229,7 @@ module lane_ctrl
       drain_flags_q <= {format_error_q || format_error, read_error_q || read_error, scores_malformed};
       drain_arcs_q <= arcs_q;
       drain_decode_cycles_q <= decode_cycles_q;
-      drain_frame_cycles_q <= frame_cycles_q[16] ? 16'hFFFF : frame_cycles_q[15:0];
+      drain_frame_cycles_q <= frame_cycles_q;
       drain_misses_q <= misses_q;
     end
   end

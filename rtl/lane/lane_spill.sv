@@ -34,10 +34,10 @@ module lane_spill
   input  logic [COST_W-1:0]               best,
   input  logic                            fresh,
   input  logic [2:0]                      flags,
-  input  logic [15:0]                     arcs,
-  input  logic [15:0]                     decode_cycles,
-  input  logic [15:0]                     frame_cycles,
-  input  logic [15:0]                     misses,
+  input  logic [17:0]                     arcs,
+  input  logic [31:0]                     decode_cycles,
+  input  logic [31:0]                     frame_cycles,
+  input  logic [16:0]                     misses,
   input  logic [COUNT_W-1:0]              collisions,
   output logic                            busy,
   output logic [6:0]                      busy_stream,
@@ -77,10 +77,10 @@ module lane_spill
   output logic [COUNT_W-1:0]              report_survivors,
   output logic                            report_empty,
   output logic                            report_hit,
-  output logic [15:0]                     report_arcs,
-  output logic [15:0]                     report_decode_cycles,
-  output logic [15:0]                     report_frame_cycles,
-  output logic [15:0]                     report_misses,
+  output logic [17:0]                     report_arcs,
+  output logic [31:0]                     report_decode_cycles,
+  output logic [31:0]                     report_frame_cycles,
+  output logic [16:0]                     report_misses,
   output logic [COUNT_W-1:0]              report_collisions,
   output logic [3:0]                      report_errors
 );
@@ -116,10 +116,10 @@ module lane_spill
   logic [COST_W-1:0]   limit_q;
   logic                fresh_q;
   logic [2:0]          flags_q;
-  logic [15:0]         arcs_q;
-  logic [15:0]         decode_cycles_q;
-  logic [15:0]         frame_cycles_q;
-  logic [15:0]         misses_q;
+  logic [17:0]         arcs_q;
+  logic [31:0]         decode_cycles_q;
+  logic [31:0]         frame_cycles_q;
+  logic [16:0]         misses_q;
   logic [COUNT_W-1:0]  collisions_q;
   logic [COST_W:0]     limit_sum;
   logic                write_error_q;
@@ -292,7 +292,7 @@ module lane_spill
     record[160 +: 16] = best_bp_q;
     record[192 +: 16] = beam_q;
     record[208 +: 16] = next_beam;
-    record[224 +: 16] = arcs_q;
+    record[224 +: 16] = (arcs_q[17:16] != 2'b00) ? 16'hFFFF : arcs_q[15:0];
   end
 
   always_comb begin

@@ -20,10 +20,10 @@ module wfst_lane
   output logic [COUNT_W-1:0]    done_survivors,
   output logic                  done_empty,
   output logic                  done_hit,
-  output logic [15:0]           done_arcs,
-  output logic [15:0]           done_decode_cycles,
-  output logic [15:0]           done_frame_cycles,
-  output logic [15:0]           done_misses,
+  output logic [17:0]           done_arcs,
+  output logic [31:0]           done_decode_cycles,
+  output logic [31:0]           done_frame_cycles,
+  output logic [16:0]           done_misses,
   output logic [COUNT_W-1:0]    done_evictions,
   output logic [3:0]            done_errors,
 
@@ -144,10 +144,10 @@ module wfst_lane
   logic [COUNT_W-1:0]              report_survivors;
   logic                            report_empty;
   logic                            report_hit;
-  logic [15:0]                     report_arcs;
-  logic [15:0]                     report_decode_cycles;
-  logic [15:0]                     report_frame_cycles;
-  logic [15:0]                     report_misses;
+  logic [17:0]                     report_arcs;
+  logic [31:0]                     report_decode_cycles;
+  logic [31:0]                     report_frame_cycles;
+  logic [16:0]                     report_misses;
   logic [COUNT_W-1:0]              report_collisions;
   logic [3:0]                      report_errors;
   logic [2:0]                      lane;
@@ -332,10 +332,10 @@ module wfst_lane
   logic [COST_W-1:0]               spill_best;
   logic                            spill_fresh;
   logic [2:0]                      spill_flags;
-  logic [15:0]                     spill_arcs;
-  logic [15:0]                     spill_decode_cycles;
-  logic [15:0]                     spill_frame_cycles;
-  logic [15:0]                     spill_misses;
+  logic [17:0]                     spill_arcs;
+  logic [31:0]                     spill_decode_cycles;
+  logic [31:0]                     spill_frame_cycles;
+  logic [16:0]                     spill_misses;
   logic [COUNT_W-1:0]              spill_collisions;
   logic                            req_valid;
 

@@ -30,11 +30,11 @@ module cluster_regs
   input  logic                              bist_mode,
   input  logic [3:0]                        add_frames,
   input  logic [3:0]                        add_empty,
-  input  logic [18:0]                       add_arcs,
-  input  logic [18:0]                       add_hit_arcs,
-  input  logic [18:0]                       add_hit_cycles,
-  input  logic [18:0]                       add_frame_cycles,
-  input  logic [18:0]                       add_misses,
+  input  logic [20:0]                       add_arcs,
+  input  logic [20:0]                       add_hit_arcs,
+  input  logic [31:0]                       add_hit_cycles,
+  input  logic [31:0]                       add_frame_cycles,
+  input  logic [19:0]                       add_misses,
   input  logic [12:0]                       add_evictions,
   input  logic [3:0]                        add_errors,
 
@@ -298,23 +298,24 @@ module cluster_regs
     .q ({bin_shift, token_target})
   );
 
-  // The low 20 bits of a counter take the counts and pass their carry to the
-  // high 12 bits a cycle later, to keep the adder short. A read adds a carry
+  // The low 20 bits of a counter add the low 20 bits of the counts and pass
+  // their carry to the high 12 bits a cycle later, to keep the adder short.
+  // The high 12 bits add the rest of the counts at once. A read adds a carry
   // that is still on its way, and a clear keeps the counts that arrive with it.
-  logic [7:0][19:0] counter_add;
+  logic [7:0][31:0] counter_add;
   logic [7:0][19:0] counter_low;
   logic [7:0]       counter_carry;
   logic [7:0][11:0] counter_high;
   logic [7:0][31:0] counter;
 
-  assign counter_add[REG_CNT_FRAMES[2:0]] = 20'(add_frames);
-  assign counter_add[REG_CNT_ARCS[2:0]] = 20'(add_arcs);
-  assign counter_add[REG_CNT_HIT_ARCS[2:0]] = 20'(add_hit_arcs);
-  assign counter_add[REG_CNT_HIT_CYCLES[2:0]] = 20'(add_hit_cycles);
-  assign counter_add[REG_CNT_FRAME_CYCLES[2:0]] = 20'(add_frame_cycles);
-  assign counter_add[REG_CNT_MISSES[2:0]] = 20'(add_misses);
-  assign counter_add[REG_CNT_EVICTIONS[2:0]] = 20'(add_evictions);
-  assign counter_add[REG_CNT_EMPTY[2:0]] = 20'(add_empty);
+  assign counter_add[REG_CNT_FRAMES[2:0]] = 32'(add_frames);
+  assign counter_add[REG_CNT_ARCS[2:0]] = 32'(add_arcs);
+  assign counter_add[REG_CNT_HIT_ARCS[2:0]] = 32'(add_hit_arcs);
+  assign counter_add[REG_CNT_HIT_CYCLES[2:0]] = 32'(add_hit_cycles);
+  assign counter_add[REG_CNT_FRAME_CYCLES[2:0]] = 32'(add_frame_cycles);
+  assign counter_add[REG_CNT_MISSES[2:0]] = 32'(add_misses);
+  assign counter_add[REG_CNT_EVICTIONS[2:0]] = 32'(add_evictions);
+  assign counter_add[REG_CNT_EMPTY[2:0]] = 32'(add_empty);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -324,11 +325,11 @@ module cluster_regs
     end else begin
       for (int index = 0; index < 8; index++) begin
         if (clear) begin
-          {counter_carry[index], counter_low[index]} <= 21'(counter_add[index]);
-          counter_high[index] <= 12'd0;
+          {counter_carry[index], counter_low[index]} <= 21'(counter_add[index][19:0]);
+          counter_high[index] <= counter_add[index][31:20];
         end else begin
-          {counter_carry[index], counter_low[index]} <= 21'(counter_low[index]) + 21'(counter_add[index]);
-          counter_high[index] <= counter_high[index] + 12'(counter_carry[index]);
+          {counter_carry[index], counter_low[index]} <= 21'(counter_low[index]) + 21'(counter_add[index][19:0]);
+          counter_high[index] <= counter_high[index] + counter_add[index][31:20] + 12'(counter_carry[index]);
         end
       end
     end

@@ -37,10 +37,10 @@ module cluster_sched
   input  logic [LANES-1:0]              done_valid,
   input  logic [LANES-1:0]              done_empty,
   input  logic [LANES-1:0]              done_hit,
-  input  logic [LANES-1:0][15:0]        done_arcs,
-  input  logic [LANES-1:0][15:0]        done_decode_cycles,
-  input  logic [LANES-1:0][15:0]        done_frame_cycles,
-  input  logic [LANES-1:0][15:0]        done_misses,
+  input  logic [LANES-1:0][17:0]        done_arcs,
+  input  logic [LANES-1:0][31:0]        done_decode_cycles,
+  input  logic [LANES-1:0][31:0]        done_frame_cycles,
+  input  logic [LANES-1:0][16:0]        done_misses,
   input  logic [LANES-1:0][COUNT_W-1:0] done_evictions,
   input  logic [LANES-1:0][3:0]         done_errors,
 
@@ -48,11 +48,11 @@ module cluster_sched
   output logic [LANES-1:0]              lane_busy,
   output logic [3:0]                    add_frames,
   output logic [3:0]                    add_empty,
-  output logic [18:0]                   add_arcs,
-  output logic [18:0]                   add_hit_arcs,
-  output logic [18:0]                   add_hit_cycles,
-  output logic [18:0]                   add_frame_cycles,
-  output logic [18:0]                   add_misses,
+  output logic [20:0]                   add_arcs,
+  output logic [20:0]                   add_hit_arcs,
+  output logic [31:0]                   add_hit_cycles,
+  output logic [31:0]                   add_frame_cycles,
+  output logic [19:0]                   add_misses,
   output logic [12:0]                   add_evictions,
   output logic [3:0]                    add_errors
 );
@@ -220,6 +220,11 @@ module cluster_sched
 
   // done reports, summed per column
 
+  // A count passes the sums as its low 16 bits with their carries and,
+  // beside them, its high bits, and the root joins the two a cycle later.
+  // That keeps every adder behind a wire along the strip as short as for
+  // 16-bit counts.
+
   // The adder starts from the registers and the valids choose its result, so
   // the masking is off the carry path.
   function automatic logic [16:0] pair_sum(input logic [15:0] a, input logic [15:0] b, input logic [1:0] take);
@@ -259,14 +264,32 @@ module cluster_sched
     join_sum_short = {split[11:6] + 6'(split[12]), split[5:0]};
   endfunction
 
+  // and for the high 16 bits of the cycle counts, in 8-bit parts, wrapping
+  function automatic logic [16:0] split_sum_wrap(input logic [15:0] a, input logic [15:0] b);
+    logic [8:0] low;
+    logic [7:0] high;
+    low = 9'(a[7:0]) + 9'(b[7:0]);
+    high = a[15:8] + b[15:8];
+    split_sum_wrap = {low[8], high, low[7:0]};
+  endfunction
+
+  function automatic logic [15:0] join_sum_wrap(input logic [16:0] split);
+    join_sum_wrap = {split[15:8] + 8'(split[16]), split[7:0]};
+  endfunction
+
   logic [COLUMNS-1:0][1:0]  column_done;
   logic [COLUMNS-1:0][1:0]  column_frames;
   logic [COLUMNS-1:0][1:0]  column_empty;
   logic [COLUMNS-1:0][16:0] column_arcs;
+  logic [COLUMNS-1:0][2:0]  column_arcs_high;
   logic [COLUMNS-1:0][16:0] column_hit_arcs;
+  logic [COLUMNS-1:0][2:0]  column_hit_arcs_high;
   logic [COLUMNS-1:0][16:0] column_hit_cycles;
+  logic [COLUMNS-1:0][15:0] column_hit_cycles_high;
   logic [COLUMNS-1:0][16:0] column_frame_cycles;
+  logic [COLUMNS-1:0][15:0] column_frame_cycles_high;
   logic [COLUMNS-1:0][16:0] column_misses;
+  logic [COLUMNS-1:0][1:0]  column_misses_high;
   logic [COLUMNS-1:0][10:0] column_evictions;
   logic [COLUMNS-1:0][3:0]  column_errors;
 
@@ -274,10 +297,10 @@ module cluster_sched
     logic [1:0]       valid;
     logic [1:0]       hit;
     logic [1:0]       empty;
-    logic [1:0][15:0] arcs;
-    logic [1:0][15:0] decode_cycles;
-    logic [1:0][15:0] frame_cycles;
-    logic [1:0][15:0] misses;
+    logic [1:0][17:0] arcs;
+    logic [1:0][31:0] decode_cycles;
+    logic [1:0][31:0] frame_cycles;
+    logic [1:0][16:0] misses;
     logic [1:0][9:0]  evictions;
     logic [1:0][3:0]  errors;
 
@@ -288,10 +311,10 @@ module cluster_sched
       logic               valid_q;
       logic               empty_q;
       logic               hit_q;
-      logic [15:0]        arcs_q;
-      logic [15:0]        decode_cycles_q;
-      logic [15:0]        frame_cycles_q;
-      logic [15:0]        misses_q;
+      logic [17:0]        arcs_q;
+      logic [31:0]        decode_cycles_q;
+      logic [31:0]        frame_cycles_q;
+      logic [16:0]        misses_q;
       logic [COUNT_W-1:0] evictions_q;
       logic [3:0]         errors_q;
 
@@ -319,10 +342,10 @@ module cluster_sched
       logic               valid_r;
       logic               empty_r;
       logic               hit_r;
-      logic [15:0]        arcs_r;
-      logic [15:0]        decode_cycles_r;
-      logic [15:0]        frame_cycles_r;
-      logic [15:0]        misses_r;
+      logic [17:0]        arcs_r;
+      logic [31:0]        decode_cycles_r;
+      logic [31:0]        frame_cycles_r;
+      logic [16:0]        misses_r;
       logic [COUNT_W-1:0] evictions_r;
       logic [3:0]         errors_r;
 
@@ -362,21 +385,31 @@ module cluster_sched
         column_frames[column] <= 2'd0;
         column_empty[column] <= 2'd0;
         column_arcs[column] <= 17'd0;
+        column_arcs_high[column] <= 3'd0;
         column_hit_arcs[column] <= 17'd0;
+        column_hit_arcs_high[column] <= 3'd0;
         column_hit_cycles[column] <= 17'd0;
+        column_hit_cycles_high[column] <= 16'd0;
         column_frame_cycles[column] <= 17'd0;
+        column_frame_cycles_high[column] <= 16'd0;
         column_misses[column] <= 17'd0;
+        column_misses_high[column] <= 2'd0;
         column_evictions[column] <= 11'd0;
         column_errors[column] <= 4'd0;
       end else begin
         column_done[column] <= valid;
         column_frames[column] <= 2'(valid[0]) + 2'(valid[1]);
         column_empty[column] <= 2'(empty[0]) + 2'(empty[1]);
-        column_arcs[column] <= pair_sum(arcs[0], arcs[1], valid);
-        column_hit_arcs[column] <= pair_sum(arcs[0], arcs[1], hit);
-        column_hit_cycles[column] <= pair_sum(decode_cycles[0], decode_cycles[1], hit);
-        column_frame_cycles[column] <= pair_sum(frame_cycles[0], frame_cycles[1], valid);
-        column_misses[column] <= 17'(pair_sum(16'(misses[0]), 16'(misses[1]), valid));
+        column_arcs[column] <= pair_sum(arcs[0][15:0], arcs[1][15:0], valid);
+        column_arcs_high[column] <= 3'(pair_sum(16'(arcs[0][17:16]), 16'(arcs[1][17:16]), valid));
+        column_hit_arcs[column] <= pair_sum(arcs[0][15:0], arcs[1][15:0], hit);
+        column_hit_arcs_high[column] <= 3'(pair_sum(16'(arcs[0][17:16]), 16'(arcs[1][17:16]), hit));
+        column_hit_cycles[column] <= pair_sum(decode_cycles[0][15:0], decode_cycles[1][15:0], hit);
+        column_hit_cycles_high[column] <= 16'(pair_sum(decode_cycles[0][31:16], decode_cycles[1][31:16], hit));
+        column_frame_cycles[column] <= pair_sum(frame_cycles[0][15:0], frame_cycles[1][15:0], valid);
+        column_frame_cycles_high[column] <= 16'(pair_sum(frame_cycles[0][31:16], frame_cycles[1][31:16], valid));
+        column_misses[column] <= pair_sum(misses[0][15:0], misses[1][15:0], valid);
+        column_misses_high[column] <= 2'(pair_sum(16'(misses[0][16]), 16'(misses[1][16]), valid));
         column_evictions[column] <= 11'(pair_sum(16'(evictions[0]), 16'(evictions[1]), valid));
         column_errors[column] <= errors[0] | errors[1];
       end
@@ -389,10 +422,15 @@ module cluster_sched
   logic [COLUMNS-1:0][1:0]  carry_frames;
   logic [COLUMNS-1:0][1:0]  carry_empty;
   logic [COLUMNS-1:0][16:0] carry_arcs;
+  logic [COLUMNS-1:0][2:0]  carry_arcs_high;
   logic [COLUMNS-1:0][16:0] carry_hit_arcs;
+  logic [COLUMNS-1:0][2:0]  carry_hit_arcs_high;
   logic [COLUMNS-1:0][16:0] carry_hit_cycles;
+  logic [COLUMNS-1:0][15:0] carry_hit_cycles_high;
   logic [COLUMNS-1:0][16:0] carry_frame_cycles;
+  logic [COLUMNS-1:0][15:0] carry_frame_cycles_high;
   logic [COLUMNS-1:0][16:0] carry_misses;
+  logic [COLUMNS-1:0][1:0]  carry_misses_high;
   logic [COLUMNS-1:0][10:0] carry_evictions;
   logic [COLUMNS-1:0][3:0]  carry_errors;
 
@@ -402,10 +440,15 @@ module cluster_sched
       carry_frames <= '0;
       carry_empty <= '0;
       carry_arcs <= '0;
+      carry_arcs_high <= '0;
       carry_hit_arcs <= '0;
+      carry_hit_arcs_high <= '0;
       carry_hit_cycles <= '0;
+      carry_hit_cycles_high <= '0;
       carry_frame_cycles <= '0;
+      carry_frame_cycles_high <= '0;
       carry_misses <= '0;
+      carry_misses_high <= '0;
       carry_evictions <= '0;
       carry_errors <= '0;
     end else begin
@@ -413,10 +456,15 @@ module cluster_sched
       carry_frames <= column_frames;
       carry_empty <= column_empty;
       carry_arcs <= column_arcs;
+      carry_arcs_high <= column_arcs_high;
       carry_hit_arcs <= column_hit_arcs;
+      carry_hit_arcs_high <= column_hit_arcs_high;
       carry_hit_cycles <= column_hit_cycles;
+      carry_hit_cycles_high <= column_hit_cycles_high;
       carry_frame_cycles <= column_frame_cycles;
+      carry_frame_cycles_high <= column_frame_cycles_high;
       carry_misses <= column_misses;
+      carry_misses_high <= column_misses_high;
       carry_evictions <= column_evictions;
       carry_errors <= column_errors;
     end
@@ -427,10 +475,15 @@ module cluster_sched
   logic [COLUMNS-1:0][1:0]  relay_frames;
   logic [COLUMNS-1:0][1:0]  relay_empty;
   logic [COLUMNS-1:0][16:0] relay_arcs;
+  logic [COLUMNS-1:0][2:0]  relay_arcs_high;
   logic [COLUMNS-1:0][16:0] relay_hit_arcs;
+  logic [COLUMNS-1:0][2:0]  relay_hit_arcs_high;
   logic [COLUMNS-1:0][16:0] relay_hit_cycles;
+  logic [COLUMNS-1:0][15:0] relay_hit_cycles_high;
   logic [COLUMNS-1:0][16:0] relay_frame_cycles;
+  logic [COLUMNS-1:0][15:0] relay_frame_cycles_high;
   logic [COLUMNS-1:0][16:0] relay_misses;
+  logic [COLUMNS-1:0][1:0]  relay_misses_high;
   logic [COLUMNS-1:0][10:0] relay_evictions;
   logic [COLUMNS-1:0][3:0]  relay_errors;
 
@@ -440,10 +493,15 @@ module cluster_sched
       relay_frames <= '0;
       relay_empty <= '0;
       relay_arcs <= '0;
+      relay_arcs_high <= '0;
       relay_hit_arcs <= '0;
+      relay_hit_arcs_high <= '0;
       relay_hit_cycles <= '0;
+      relay_hit_cycles_high <= '0;
       relay_frame_cycles <= '0;
+      relay_frame_cycles_high <= '0;
       relay_misses <= '0;
+      relay_misses_high <= '0;
       relay_evictions <= '0;
       relay_errors <= '0;
     end else begin
@@ -451,10 +509,15 @@ module cluster_sched
       relay_frames <= carry_frames;
       relay_empty <= carry_empty;
       relay_arcs <= carry_arcs;
+      relay_arcs_high <= carry_arcs_high;
       relay_hit_arcs <= carry_hit_arcs;
+      relay_hit_arcs_high <= carry_hit_arcs_high;
       relay_hit_cycles <= carry_hit_cycles;
+      relay_hit_cycles_high <= carry_hit_cycles_high;
       relay_frame_cycles <= carry_frame_cycles;
+      relay_frame_cycles_high <= carry_frame_cycles_high;
       relay_misses <= carry_misses;
+      relay_misses_high <= carry_misses_high;
       relay_evictions <= carry_evictions;
       relay_errors <= carry_errors;
     end
@@ -465,10 +528,15 @@ module cluster_sched
   logic [1:0][2:0]  half_frames;
   logic [1:0][2:0]  half_empty;
   logic [1:0][18:0] half_arcs;
+  logic [1:0][3:0]  half_arcs_high;
   logic [1:0][18:0] half_hit_arcs;
+  logic [1:0][3:0]  half_hit_arcs_high;
   logic [1:0][18:0] half_hit_cycles;
+  logic [1:0][16:0] half_hit_cycles_high;
   logic [1:0][18:0] half_frame_cycles;
+  logic [1:0][16:0] half_frame_cycles_high;
   logic [1:0][18:0] half_misses;
+  logic [1:0][2:0]  half_misses_high;
   logic [1:0][12:0] half_evictions;
   logic [1:0][3:0]  half_errors;
 
@@ -482,10 +550,15 @@ module cluster_sched
         half_frames[half] <= 3'd0;
         half_empty[half] <= 3'd0;
         half_arcs[half] <= 19'd0;
+        half_arcs_high[half] <= 4'd0;
         half_hit_arcs[half] <= 19'd0;
+        half_hit_arcs_high[half] <= 4'd0;
         half_hit_cycles[half] <= 19'd0;
+        half_hit_cycles_high[half] <= 17'd0;
         half_frame_cycles[half] <= 19'd0;
+        half_frame_cycles_high[half] <= 17'd0;
         half_misses[half] <= 19'd0;
+        half_misses_high[half] <= 3'd0;
         half_evictions[half] <= 13'd0;
         half_errors[half] <= 4'd0;
       end else begin
@@ -493,10 +566,15 @@ module cluster_sched
         half_frames[half] <= 3'(relay_frames[A]) + 3'(relay_frames[B]);
         half_empty[half] <= 3'(relay_empty[A]) + 3'(relay_empty[B]);
         half_arcs[half] <= split_sum(relay_arcs[A], relay_arcs[B]);
+        half_arcs_high[half] <= 4'(relay_arcs_high[A]) + 4'(relay_arcs_high[B]);
         half_hit_arcs[half] <= split_sum(relay_hit_arcs[A], relay_hit_arcs[B]);
+        half_hit_arcs_high[half] <= 4'(relay_hit_arcs_high[A]) + 4'(relay_hit_arcs_high[B]);
         half_hit_cycles[half] <= split_sum(relay_hit_cycles[A], relay_hit_cycles[B]);
+        half_hit_cycles_high[half] <= split_sum_wrap(relay_hit_cycles_high[A], relay_hit_cycles_high[B]);
         half_frame_cycles[half] <= split_sum(relay_frame_cycles[A], relay_frame_cycles[B]);
+        half_frame_cycles_high[half] <= split_sum_wrap(relay_frame_cycles_high[A], relay_frame_cycles_high[B]);
         half_misses[half] <= split_sum(relay_misses[A], relay_misses[B]);
+        half_misses_high[half] <= 3'(relay_misses_high[A]) + 3'(relay_misses_high[B]);
         half_evictions[half] <= split_sum_short(relay_evictions[A], relay_evictions[B]);
         half_errors[half] <= relay_errors[A] | relay_errors[B];
       end
@@ -508,10 +586,15 @@ module cluster_sched
   logic [1:0][2:0]  trunk_frames;
   logic [1:0][2:0]  trunk_empty;
   logic [1:0][17:0] trunk_arcs;
+  logic [1:0][3:0]  trunk_arcs_high;
   logic [1:0][17:0] trunk_hit_arcs;
+  logic [1:0][3:0]  trunk_hit_arcs_high;
   logic [1:0][17:0] trunk_hit_cycles;
+  logic [1:0][15:0] trunk_hit_cycles_high;
   logic [1:0][17:0] trunk_frame_cycles;
+  logic [1:0][15:0] trunk_frame_cycles_high;
   logic [1:0][17:0] trunk_misses;
+  logic [1:0][2:0]  trunk_misses_high;
   logic [1:0][11:0] trunk_evictions;
   logic [1:0][3:0]  trunk_errors;
 
@@ -521,10 +604,15 @@ module cluster_sched
       trunk_frames <= '0;
       trunk_empty <= '0;
       trunk_arcs <= '0;
+      trunk_arcs_high <= '0;
       trunk_hit_arcs <= '0;
+      trunk_hit_arcs_high <= '0;
       trunk_hit_cycles <= '0;
+      trunk_hit_cycles_high <= '0;
       trunk_frame_cycles <= '0;
+      trunk_frame_cycles_high <= '0;
       trunk_misses <= '0;
+      trunk_misses_high <= '0;
       trunk_evictions <= '0;
       trunk_errors <= '0;
     end else begin
@@ -533,14 +621,21 @@ module cluster_sched
       trunk_empty <= half_empty;
       trunk_arcs[0] <= join_sum(half_arcs[0]);
       trunk_arcs[1] <= join_sum(half_arcs[1]);
+      trunk_arcs_high <= half_arcs_high;
       trunk_hit_arcs[0] <= join_sum(half_hit_arcs[0]);
       trunk_hit_arcs[1] <= join_sum(half_hit_arcs[1]);
+      trunk_hit_arcs_high <= half_hit_arcs_high;
       trunk_hit_cycles[0] <= join_sum(half_hit_cycles[0]);
       trunk_hit_cycles[1] <= join_sum(half_hit_cycles[1]);
+      trunk_hit_cycles_high[0] <= join_sum_wrap(half_hit_cycles_high[0]);
+      trunk_hit_cycles_high[1] <= join_sum_wrap(half_hit_cycles_high[1]);
       trunk_frame_cycles[0] <= join_sum(half_frame_cycles[0]);
       trunk_frame_cycles[1] <= join_sum(half_frame_cycles[1]);
+      trunk_frame_cycles_high[0] <= join_sum_wrap(half_frame_cycles_high[0]);
+      trunk_frame_cycles_high[1] <= join_sum_wrap(half_frame_cycles_high[1]);
       trunk_misses[0] <= join_sum(half_misses[0]);
       trunk_misses[1] <= join_sum(half_misses[1]);
+      trunk_misses_high <= half_misses_high;
       trunk_evictions[0] <= join_sum_short(half_evictions[0]);
       trunk_evictions[1] <= join_sum_short(half_evictions[1]);
       trunk_errors <= half_errors;
@@ -548,27 +643,65 @@ module cluster_sched
   end
 
   // root sums
+  logic [18:0] root_arcs;
+  logic [4:0]  root_arcs_high;
+  logic [18:0] root_hit_arcs;
+  logic [4:0]  root_hit_arcs_high;
+  logic [18:0] root_hit_cycles;
+  logic [15:0] root_hit_cycles_high;
+  logic [18:0] root_frame_cycles;
+  logic [15:0] root_frame_cycles_high;
+  logic [18:0] root_misses;
+  logic [3:0]  root_misses_high;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       add_frames <= 4'd0;
       add_empty <= 4'd0;
-      add_arcs <= 19'd0;
-      add_hit_arcs <= 19'd0;
-      add_hit_cycles <= 19'd0;
-      add_frame_cycles <= 19'd0;
-      add_misses <= 19'd0;
+      root_arcs <= 19'd0;
+      root_arcs_high <= 5'd0;
+      root_hit_arcs <= 19'd0;
+      root_hit_arcs_high <= 5'd0;
+      root_hit_cycles <= 19'd0;
+      root_hit_cycles_high <= 16'd0;
+      root_frame_cycles <= 19'd0;
+      root_frame_cycles_high <= 16'd0;
+      root_misses <= 19'd0;
+      root_misses_high <= 4'd0;
       add_evictions <= 13'd0;
       add_errors <= 4'd0;
     end else begin
       add_frames <= 4'(trunk_frames[0]) + 4'(trunk_frames[1]);
       add_empty <= 4'(trunk_empty[0]) + 4'(trunk_empty[1]);
-      add_arcs <= 19'(trunk_arcs[0]) + 19'(trunk_arcs[1]);
-      add_hit_arcs <= 19'(trunk_hit_arcs[0]) + 19'(trunk_hit_arcs[1]);
-      add_hit_cycles <= 19'(trunk_hit_cycles[0]) + 19'(trunk_hit_cycles[1]);
-      add_frame_cycles <= 19'(trunk_frame_cycles[0]) + 19'(trunk_frame_cycles[1]);
-      add_misses <= 19'(trunk_misses[0]) + 19'(trunk_misses[1]);
+      root_arcs <= 19'(trunk_arcs[0]) + 19'(trunk_arcs[1]);
+      root_arcs_high <= 5'(trunk_arcs_high[0]) + 5'(trunk_arcs_high[1]);
+      root_hit_arcs <= 19'(trunk_hit_arcs[0]) + 19'(trunk_hit_arcs[1]);
+      root_hit_arcs_high <= 5'(trunk_hit_arcs_high[0]) + 5'(trunk_hit_arcs_high[1]);
+      root_hit_cycles <= 19'(trunk_hit_cycles[0]) + 19'(trunk_hit_cycles[1]);
+      root_hit_cycles_high <= trunk_hit_cycles_high[0] + trunk_hit_cycles_high[1];
+      root_frame_cycles <= 19'(trunk_frame_cycles[0]) + 19'(trunk_frame_cycles[1]);
+      root_frame_cycles_high <= trunk_frame_cycles_high[0] + trunk_frame_cycles_high[1];
+      root_misses <= 19'(trunk_misses[0]) + 19'(trunk_misses[1]);
+      root_misses_high <= 4'(trunk_misses_high[0]) + 4'(trunk_misses_high[1]);
       add_evictions <= 13'(trunk_evictions[0]) + 13'(trunk_evictions[1]);
       add_errors <= trunk_errors[0] | trunk_errors[1];
+    end
+  end
+
+  // high sums joined to the low sums beside the root
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      add_arcs <= 21'd0;
+      add_hit_arcs <= 21'd0;
+      add_hit_cycles <= 32'd0;
+      add_frame_cycles <= 32'd0;
+      add_misses <= 20'd0;
+    end else begin
+      add_arcs <= {root_arcs_high + 5'(root_arcs[18:16]), root_arcs[15:0]};
+      add_hit_arcs <= {root_hit_arcs_high + 5'(root_hit_arcs[18:16]), root_hit_arcs[15:0]};
+      add_hit_cycles <= {root_hit_cycles_high + 16'(root_hit_cycles[18:16]), root_hit_cycles[15:0]};
+      add_frame_cycles <= {root_frame_cycles_high + 16'(root_frame_cycles[18:16]), root_frame_cycles[15:0]};
+      add_misses <= {root_misses_high + 4'(root_misses[18:16]), root_misses[15:0]};
     end
   end
 

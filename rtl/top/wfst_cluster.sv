@@ -141,11 +141,11 @@ module wfst_cluster
   logic [LANES-1:0] lane_busy;
   logic [3:0]       add_frames;
   logic [3:0]       add_empty;
-  logic [18:0]      add_arcs;
-  logic [18:0]      add_hit_arcs;
-  logic [18:0]      add_hit_cycles;
-  logic [18:0]      add_frame_cycles;
-  logic [18:0]      add_misses;
+  logic [20:0]      add_arcs;
+  logic [20:0]      add_hit_arcs;
+  logic [31:0]      add_hit_cycles;
+  logic [31:0]      add_frame_cycles;
+  logic [19:0]      add_misses;
   logic [12:0]      add_evictions;
   logic [3:0]       add_errors;
   logic             enable;
@@ -223,10 +223,10 @@ module wfst_cluster
   logic [LANES-1:0]             done_valid;
   logic [LANES-1:0]             done_empty;
   logic [LANES-1:0]             done_hit;
-  logic [LANES-1:0][15:0]       done_arcs;
-  logic [LANES-1:0][15:0]       done_decode_cycles;
-  logic [LANES-1:0][15:0]       done_frame_cycles;
-  logic [LANES-1:0][15:0]       done_misses;
+  logic [LANES-1:0][17:0]       done_arcs;
+  logic [LANES-1:0][31:0]       done_decode_cycles;
+  logic [LANES-1:0][31:0]       done_frame_cycles;
+  logic [LANES-1:0][16:0]       done_misses;
   logic [LANES-1:0][COUNT_W-1:0] done_evictions;
   logic [LANES-1:0][3:0]        done_errors;
 
