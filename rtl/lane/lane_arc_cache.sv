@@ -129,6 +129,7 @@ module lane_arc_cache
   logic                   fill_gated_clk;
   logic                   forward;
   logic                   fill_done;
+  logic                   other_failed_q;
 
   logic [2:0][REQUEST_W-1:0] replay_q;
   logic [1:0]             replay_count_q;
@@ -190,7 +191,7 @@ module lane_arc_cache
 
   // tag compare in cycle 2
   assign hit = s2_present_q && (tag_rdata[TAG_W-1:0] == s2_tag);
-  assign miss_detect = s2_valid_q && !squash_q && !hit;
+  assign miss_detect = s2_valid_q && !squash_q && !hit && !other_failed_q;
   assign miss = miss_detect;
 
   // presence bits, set a cycle after the fill starts and before any replay
@@ -284,6 +285,19 @@ module lane_arc_cache
     fill_line_q <= fill_data;
   end
 
+  // Other sub-line of a failed lookup. It is answered as failed without a
+  // read, and it is the next request to reach cycle 2 after the forward,
+  // because the fetch issues the two sub-lines of a line one after the other.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      other_failed_q <= 1'b0;
+    end else if (forward) begin
+      other_failed_q <= (SUBLINES > 1) && fill_bad_q && !miss_request_q[META_W];
+    end else if (s2_valid_q && !squash_q) begin
+      other_failed_q <= 1'b0;
+    end
+  end
+
   assign read_error = (state_q == FILL) && fill_bad_q;
   assign ar_valid = (state_q == READ);
   assign ar_addr = {graph_base, miss_line, 5'b0};
@@ -339,7 +353,7 @@ module lane_arc_cache
   logic [UNITS-1:0][BANK_W-1:0] push_banks;
   logic [ENTRY_W-1:0]     head_entry;
 
-  assign push = (s2_valid_q && !squash_q && hit) || forward;
+  assign push = (s2_valid_q && !squash_q && (hit || other_failed_q)) || forward;
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
@@ -358,7 +372,7 @@ module lane_arc_cache
     if (state_q == FILL) begin
       push_entry = {push_banks, push_kept, miss_request_q[META_W], fill_bad_q, miss_request_q[META_W-1:0]};
     end else begin
-      push_entry = {push_banks, push_kept, s2_request_q[META_W], 1'b0, s2_request_q[META_W-1:0]};
+      push_entry = {push_banks, push_kept, s2_request_q[META_W], other_failed_q, s2_request_q[META_W-1:0]};
     end
   end
 
