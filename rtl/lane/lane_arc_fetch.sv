@@ -202,7 +202,9 @@ module lane_arc_fetch
     end
   end
 
-  assign ended_after = ended_before || (|last_flag);
+  // A failed line ends a long state, since its flags are unknown and the
+  // lines after it may belong to another state.
+  assign ended_after = ended_before || (|last_flag) || (head_long && head_bad);
 
   // queue room in every addressed bank
   always_comb begin
