@@ -145,8 +145,11 @@ module lane_io
   input  logic                            mem_bist_fail
 );
 
-  // Commands and score beats. Ready is high for single cycles only, so a
-  // transfer seen a cycle late can never be followed by a second one.
+  // Commands and score beats. The command ready is high for single cycles
+  // only, so a transfer seen a cycle late can never be followed by a second
+  // one. The score ready stays high until a beat is taken, so a beat is taken
+  // in the cycle it arrives, and drops for one cycle after it, because the
+  // beat register holds the beat for both row writes.
   logic cmd_ready_q;
   logic score_ready_q;
 
@@ -158,7 +161,7 @@ module lane_io
       beat_valid <= 1'b0;
     end else begin
       cmd_ready_q <= cmd_open && !cmd_ready_q && !take_valid && !test_bist_mode;
-      score_ready_q <= beat_open && !score_ready_q && !test_bist_mode;
+      score_ready_q <= beat_open && !(score_ready_q && score_valid) && !test_bist_mode;
       take_valid <= cmd_valid && cmd_ready_q;
       beat_valid <= score_valid && score_ready_q;
     end
