@@ -202,11 +202,10 @@ Test access port
 
 The cluster's TAP follows IEEE 1149.1, with a 4-bit instruction register that
 captures 0101, IDCODE 0x1057F001 selected after reset, and a one-bit BYPASS.
-It is one link of the chip's TAP daisy chain. Its ``tdi`` comes from the
-previous link and its ``tdo`` goes to the next, and no other TAP is chained
-through the cluster. The four clusters of the accelerator are four such links
-and report the same IDCODE, so the test program tells them apart by their
-position in the chain, which the chip chooses.
+It is one link of the chip's TAP daisy chain, and no other TAP is chained
+through the cluster. The four clusters of the accelerator are four links of
+that chain and report the same IDCODE, so the test program tells them apart
+by their position in the chain, which the chip chooses.
 
 TDO changes on the falling edge of TCK. The chip's TAP network must sample it
 on the next falling edge of TCK, a full period after it changes, and the
@@ -214,7 +213,9 @@ block's constraints assume exactly that edge. A network that samples on the
 rising edge half a period after the change is not supported, because half the
 period is already taken outside. TMS and TDI are sampled on the rising edge,
 and the network must launch them from the previous rising edge with at most
-10 ns of delay to the pins.
+10 ns of delay to the pins. Since the network samples each cluster's ``tdo``
+on a falling edge and launches its ``tdi`` from a rising edge, no cluster's
+``tdo`` drives another cluster's ``tdi`` directly.
 
 Power
 -----
@@ -310,15 +311,17 @@ Host duties
 -----------
 
 - Write the configuration registers (0x010 to 0x038) only while STATUS.busy is
-  0. Clear CONTROL.enable, wait for STATUS.busy to fall, write them, then set
-  CONTROL.enable again.
+  0. Stop the acoustic engine once every block that it has started is
+  complete, wait for STATUS.busy to fall, write them, and start the engine
+  again. Stop it the same way before setting BIST mode.
 - Write CONTROL.flush after every graph change, since the lanes cache graph
   lines.
 - After a memory test, clear BIST mode through the TAP, assert ``core_rst_n``
   and write CONTROL.flush before decoding again, because the macros then hold
   test patterns.
-- Write a stream's number to STREAM_RESET before its first frame of a new
-  utterance.
+- Write a stream's number to STREAM_RESET after the record of its
+  utterance's last frame has been written and before the first block of the
+  new utterance is sent.
 - Read the counters and clear ERROR (write 1 to clear) as needed.
 
 Scan and memory test

@@ -137,7 +137,8 @@ and fill consecutive lines, and the state number is the line number of its
 first line, so state *s* starts at byte address
 ``{GRAPH_BASE[39:29], s, 5'b0}``. Lines past the state's last arc are padding
 and are never evaluated. The graph compiler sorts states into five regions by
-their number of lines, bounded by the registers REGION1 to REGION4:
+their number of lines, bounded by the registers REGION1 to REGION4, which
+must not decrease:
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +175,9 @@ Stream *s* owns 8 KB at ``{SURV_BASE[39:23], s[9:0], 13'b0}``, two halves of
 reads them back. Survivors are packed four to a beat, in list order, with
 costs relative to the frame's best cost, so the best survivor has cost 0.
 The padding tokens of the last beat are zero. A frame keeps at most 512
-survivors.
+survivors. The reload reads and the spill writes each beat that holds
+survivors exactly once, and an empty list is neither read nor written. The
+cluster decodes the survivors as memory holds them at the reload.
 
 Traceback records
 ~~~~~~~~~~~~~~~~~
@@ -343,7 +346,8 @@ error response is not retried. Each sets ERROR and the record's error flag.
 Score stream
 ------------
 
-A beat transfers when ``score_valid`` and ``score_ready`` are both high. Beats
+A beat transfers when ``score_valid`` and ``score_ready`` are both high. The
+engine holds ``score_valid`` and the beat until the beat is taken. Beats
 of one block arrive in order, with ``score_stream`` on every beat and
 ``score_last`` on the 128th. Blocks for different lanes may interleave beat
 by beat. A lane must receive its blocks one after another, and a beat for a
@@ -443,7 +447,7 @@ Reads of unlisted addresses return 0, and writes to them are ignored.
      - STREAM_RESET
      - WO
      -
-     - 9:0 stream to start afresh at its next dispatch
+     - 9:0 stream to start afresh at its next dispatch (reads 0)
    * - 0x080
      - CNT_FRAMES
      - RO
@@ -485,16 +489,17 @@ Reads of unlisted addresses return 0, and writes to them are ignored.
      - 0
      - stream-frames that kept no survivor
 
-Counters wrap at 2\ :sup:`32`. The configuration registers (0x010 to 0x038)
-are read by the lanes while they work, so they are written only while
-STATUS.busy is 0. A write at another time takes effect at once, and the
-stream-frames in flight may then see old and new values (their survivors are
-undefined, but the cluster never hangs and its AXI traffic stays legal).
-STREAM_RESET and CONTROL may be written at any time. A flush while a lane
-decodes clears the cache at once, which can only cost misses. A line whose
-miss is still in flight is evaluated when it returns and may be cached after
-the flush. It holds current arcs, because the graph does not change while
-STATUS.busy is 1.
+Counters wrap at 2\ :sup:`32`. The counters, ERROR and STATUS show a
+stream-frame at most 16 core_clk cycles after its record's write response.
+The configuration registers (0x010 to 0x038) are read by the lanes while they
+work, so they are written only while STATUS.busy is 0. A write at another time
+takes effect at once, and the stream-frames in flight may then see old and
+new values (their survivors are undefined, but the cluster never hangs and its
+AXI traffic stays legal). STREAM_RESET and CONTROL may be written at any
+time. A flush while a lane decodes clears the cache at once, which can only
+cost misses. A line whose miss is still in flight is evaluated when it returns
+and may be cached after the flush. It holds current arcs, because the graph
+does not change while STATUS.busy is 1.
 
 Clearing CONTROL.enable stops new dispatches. A first beat at the head of the
 score port then holds the port, so beats of blocks already started that are
@@ -545,11 +550,12 @@ in Update-DR. It is cleared by ``trst_n`` and in Test-Logic-Reset, so a TAP
 reset always returns the cluster to functional operation.
 
 The BIST register captures bit 0, BIST busy, bits 8:1, each lane's done flag,
-and bits 16:9, each lane's fail flag. Update-DR with bit 0 set starts the
-memory test in all lanes at once, but only while BIST mode is 1. The test of
-every macro takes under 50,000 core clock cycles, after which each lane's done
-flag is set, with its fail flag set if any read returned the wrong data. The
-flags stay until the next start, or until BIST mode is cleared.
+and bits 16:9, each lane's fail flag. It reads 0 before the first start.
+Update-DR with bit 0 set starts the memory test in all lanes at once, but only
+while BIST mode is 1. The test of every macro takes under 50,000 core clock
+cycles, after which each lane's done flag is set, with its fail flag set if
+any read returned the wrong data. The flags stay until the next start, a core
+reset or the clearing of BIST mode.
 
 While BIST mode is 1, no score beat and no new dispatch is accepted, and the
 macros hold no functional data afterwards. After BIST the host clears BIST
@@ -558,10 +564,10 @@ while STATUS.busy is 0. Set while a lane decodes, it takes the macros from
 the lane at once, and the stream-frames in flight are undefined until that
 core reset.
 
-A core reset during the memory test stops it in every lane and clears the
-lanes' flags. The BIST register then reads busy with no done flag until the
-next start or until BIST mode is cleared. ``trst_n`` stops the test as well,
-because it clears BIST mode.
+A core reset during or after the memory test stops it in every lane and
+clears the lanes' flags. The BIST register then reads busy with no done flag
+until the next start or until BIST mode is cleared. ``trst_n`` stops the test
+as well, because it clears BIST mode.
 
 Resets
 ------

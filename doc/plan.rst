@@ -737,6 +737,9 @@ The cluster has three shared bounds.
 - The AXI write port carries the spill, at most 128 beats and one record per
   stream-frame.
 
+These bounds are limits, not goals, and only each lane's rate on hits is
+specified.
+
 For the 300 one-line survivors the bounds compare as follows.
 
 .. list-table::

@@ -98,8 +98,8 @@ Shift and capture
    * - capture
      - 0
      - 10
-     - pulses on ``core_clk`` (and ``reg_clk`` for the register port's
-       flops) at a period down to 909 ps
+     - pulses on ``core_clk`` at a period down to 909 ps, ``reg_clk`` at
+       5 ns or slower
    * - memory test
      - 0
      - 01
@@ -194,12 +194,13 @@ A lane's fail flag collects the compares of all its 18 macros. The compares
 hold no error of their own after the test, so the register names the failing
 lane but not the failing macro, and the TAP gives no way to read it.
 
-The flags stay until the next start or until BIST mode is cleared. A lane's
-flags count only once its done flag has been seen low after the start, so a
-read never shows the result of the previous run. That sighting needs TCK
-edges while the test runs. If TCK stops at the start and resumes only after
-the lanes are done, the register stays busy and the test must be started
-again with TCK running (read from the RTL, not simulated).
+The flags stay until the next start, a core reset or the clearing of BIST
+mode, and after a core reset the register reads busy with no done flag. A
+lane's flags count only once its done flag has been seen low after the start,
+so a read never shows the result of the previous run. If TCK stops at the
+start and resumes only after the lanes are done, the register stays busy if
+the previous test's done flags were still set at the start, and the test must
+then be started again with TCK running (read from the RTL, not simulated).
 
 Example: a fault in lane 5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
