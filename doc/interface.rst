@@ -164,7 +164,9 @@ set. If that arc lies before the final line, or the final line holds no last
 flag, ERROR.arc_format is set and the evaluated arcs stand. For a long state
 the cluster issues one line at a time and waits for it before issuing the
 next, until a line holds a last flag, and it stops after 64 lines with
-ERROR.arc_format set. The graph must not change while STATUS.busy is 1.
+ERROR.arc_format set. A line whose read failed has no arcs and no flags,
+raises no ERROR.arc_format itself, and ends a long state. The graph must not
+change while STATUS.busy is 1.
 After a change the host writes CONTROL.flush, since the lanes cache lines.
 
 Survivors

@@ -79,9 +79,10 @@ line, and the fetch stops after 64 lines.
 
 In cycle 3 the arcs of a survivor are enabled up to and including its first
 last flag, and lines after that flag are dropped without evaluation. A line
-whose miss read had an error response carries no arcs and no flags, and it
-raises no format error itself. The format error is raised when the first flag
-lies before the region's final line or the final line has none.
+whose miss read had an error response carries no arcs and no flags, raises no
+format error itself, and ends a long state. The format error is raised when
+the first flag lies before the region's final line, or when the final line
+was read without error and holds no flag.
 
 Each line holds a line-buffer slot from issue until it leaves cycle 3. The
 buffer has five entries, since a line is counted for four cycles between issue
