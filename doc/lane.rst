@@ -270,7 +270,7 @@ synthesis.
    * - ``cmd_ready``
      - high for single cycles while the lane can take a block: the previous decode has finished reading the replicas, reset is over and ``test_bist_mode`` is 0
    * - ``score_ready``
-     - high for single cycles, at most every second cycle, between the command and the end of its block
+     - high between the command and the end of its block, except in the cycle after each beat that the lane takes, so the lane takes at most one beat every second cycle
    * - ``rd_ar_*``, ``wr_aw_*``, ``wr_w_*``
      - valid and data from a two-entry register slice, whose port ready only steers the slice's flops
    * - ``rd_r_*``, ``wr_b_*``
@@ -281,8 +281,10 @@ synthesis.
      - bit 3 arc_format, bit 2 axi_write, bit 1 axi_read, bit 0 score_format, as in ERROR
    * - ``done_evictions``
      - the collision count of the record, saturating at 1,023
+   * - ``done_arcs``, ``done_misses``
+     - arcs evaluated (18 bits) and arc cache misses (17 bits), which cannot overflow, because a stream-frame evaluates at most 512 x 64 x 4 = 131,072 arcs and misses at most once for each sub-line that it requests (512 x 64 x 2 = 65,536 at ``ARC_LANES`` below 4)
    * - ``done_decode_cycles``, ``done_frame_cycles``
-     - decode cycles as above, and cycles from dispatch to the end of the decode, both saturating at 65,535
+     - decode cycles as above, and cycles from dispatch to the end of the decode, 32 bits each, wrapping at 2\ :sup:`32` as the counters that add them do
 
 A score beat is written as two 128-bit rows into every replica, beat *b* to
 rows 2\ *b* and 2\ *b* + 1, in the two cycles after it arrives. Each beat's
@@ -298,6 +300,10 @@ and ``ARC_LANES`` token banks per side. With fewer than four units a line
 takes two cycles, arc *p* of sub-line *k* going to unit *p* - *k* x ``UNITS``,
 and occupies rows {index, *k*} of each bank, so the cache holds 128 lines,
 indexed by ``line[6:0]`` with a 17-bit tag.
+The fetch issues the two sub-lines of a line one after the other. When the
+fill for sub-line 0 has an error response, the cache answers sub-line 1 of
+that lookup as a failed line as well, with no second read and nothing cached.
+A later lookup of the line reads it again.
 
 .. list-table::
    :header-rows: 1

@@ -455,8 +455,8 @@ and the core side of the register block sits at the centre while its
      - 320
    * - configuration to the column copies (``cfg_*`` less the lane number)
      - 230
-   * - done sums of the west half on their way to the counters
-     - 108
+   * - done sums of the west half on their way to the counters (valids 4, frames 3, empty 3, arcs and hit arcs 23 each, hit and frame cycles 36 each, misses 22, collisions 13, errors 4)
+     - 167
    * - commands (stream 7 and fresh, broadcast, with a valid and a ready for each lane)
      - 16
    * - BIST start and reset for each column, BIST done and fail for each lane, BIST mode, ``scan_en``
@@ -464,11 +464,11 @@ and the core side of the register block sits at the centre while its
    * - register crossing (request, acknowledge, write enable, address 10, write data 32, read data 32)
      - 77
    * - total
-     - 1,355
+     - 1,414
 
 The technology LEF gives M4 a pitch of 48 nm and M6 a pitch of 64 nm, so the
 two horizontal layers offer 20.83 + 15.63 = 36.46 tracks a micron. At 65% use
-they carry 23.70 wires a micron, and 1,355 wires need 57.2 µm. The other cuts
+they carry 23.70 wires a micron, and 1,414 wires need 59.7 µm. The other cuts
 carry less. Just west of the west half merge, for example, only column 0's
 traffic, the shared buses and the register crossing remain, about 1,330 wires.
 The global routes of the first layouts, with a strip of 58 µm, found between

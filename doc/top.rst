@@ -53,8 +53,13 @@ four columns with one valid for each lane, and from there into its lane's
 two-entry slice under the column. Each lane has two credits. The scheduler
 spends one for every beat it issues to the lane, and the column returns it
 when the lane takes a beat. The loop from issue to returned credit is four
-cycles, which matches a lane that takes a beat every second cycle. With two
-lanes interleaved beat by beat, the port runs at one beat per cycle.
+cycles, which matches a lane that takes a beat every second cycle. A lane's
+ready is low only in the cycle after it takes a beat, so a beat is taken in
+the cycle it reaches the lane's slice, and its credit is back four cycles
+after its issue whatever the lane's phase. With two lanes interleaved beat by
+beat, the port runs at one beat per cycle, apart from three to five cycles at
+the start of the two blocks while the first beats wait for the lanes to take
+their commands.
 
 A block stays open until ``score_last`` or its 128th beat, whichever comes
 first, which is also where the lane ends it. For example, a block whose
@@ -120,12 +125,19 @@ Done reports and counters
 We register a lane's done report under its column before any logic touches
 it, because the hop from an upper lane leaves no time for an adder. The next
 column register holds the sums of the two lanes of the column, masked by their
-valids, and the half and root registers sum the columns and the halves. The
-root sums are added to the 32-bit counters, and the error bits are ORed on the
-same path into ERROR. A counter adds in its low 20 bits and passes the carry
-to its high 12 bits a cycle later, and a read includes a carry that is still
-on its way. CNT_HIT_ARCS and CNT_HIT_CYCLES take
-only the reports with ``done_hit`` set, and CNT_HIT_CYCLES adds their
+valids, and the half and root registers sum the columns and the halves. A lane
+reports its arcs in 18 bits, its misses in 17 bits and its decode and frame
+cycles in 32 bits. Each of these counts passes the sums as its low 16 bits
+with their carries, and its high bits pass in a narrow sum beside them, so no
+adder behind a wire along the strip is longer than for a 16-bit count. One
+more register after the root joins the high sums to the low ones. The cycle
+sums are taken modulo 2\ :sup:`32`, which keeps them exact in counters that
+wrap at 2\ :sup:`32`. The root sums are added to the 32-bit counters, and
+the error bits are ORed on the same path into ERROR. A counter adds the low
+20 bits of a sum in its low 20 bits and passes the carry to its high 12 bits
+a cycle later, while the high 12 bits add the rest of the sum at once. A read
+includes a carry that is still on its way. CNT_HIT_ARCS and CNT_HIT_CYCLES
+take only the reports with ``done_hit`` set, and CNT_HIT_CYCLES adds their
 ``done_decode_cycles``. CNT_COLLISIONS adds ``done_evictions``.
 
 Counts that reach a counter in the same cycle as CONTROL.clear are kept, so
@@ -274,8 +286,8 @@ adds its own pin registers.
      - 2
      - port register, column register
    * - done report, lane to counters
-     - 8
-     - column, channel, column sum, two strip registers, half sum (split carry), trunk, root sum
+     - 8, and 9 for the arcs, misses and cycle counts
+     - column, channel, column sum, two strip registers, half sum (split carry), trunk, root sum, then for the arcs, misses and cycle counts the join of their high and low parts
    * - configuration, register to lane
      - 1
      - column copy
