@@ -125,14 +125,22 @@ burst and TAP cycle, for debugging.
        write-one-to-clear bits.
      - *Error responses*, *Graph*, empty frames
    * - ``+test=scores``
-     - Eight lanes interleaved beat by beat (``FIGURE score_beats_per_cycle``,
-       at least 0.9); a short block, a block without ``score_last`` and a
-       block with a foreign stream on one beat, each followed by a good one;
-       two streams of one lane in both orders; a block for a lane that decodes
-       a 64-line start state from a fresh stream, after whose first beat the
-       port must stall for at least 64 cycles with a block for another lane
-       behind it.
-     - review findings 4 and 13, *Score stream*
+     - Two idle lanes interleaved beat by beat with ``score_valid`` high
+       throughout, for lanes 0 and 4, 1 and 2, 3 and 5, and 6 and 7. Their
+       256 beats must pass in at most 264 cycles (``FIGURE
+       pair_cycles_worst``), which allows one fill of each lane's four-cycle
+       credit loop. Each pair runs as the core reset leaves the lanes, and
+       again after a second core reset and two one-beat blocks on its second
+       lane whose misses answer 4 and 5 cycles late, which moves that lane's
+       command ready by an odd number of cycles. Then eight lanes interleaved
+       beat by beat (``FIGURE score_beats_per_cycle``, at least 0.9); a short
+       block, a block without ``score_last`` and a block with a foreign stream
+       on one beat, each followed by a good one; two streams of one lane in
+       both orders; a block for a lane that decodes a 64-line start state from
+       a fresh stream, after whose first beat the port must stall for at
+       least 64 cycles with a block for another lane behind it.
+     - review findings 4 and 13, *Score stream*, the two-lane rate of
+       *Score distribution and dispatch* in the top description
    * - ``+test=registers``
      - Reset values of every register, unlisted words, read-only words,
        field masks, CONTROL, ERROR write-one-to-clear, clearing the counters,

@@ -998,6 +998,7 @@ package wfst_bench;
       int streams[$];
       int others[$];
       logic [23:0] long_start;
+      logic [23:0] shift_states[2];
       int malformed;
       int first;
       int second;
@@ -1012,8 +1013,20 @@ package wfst_bench;
       long_start = graph.reserve_long(64);
       graph.fill(rng, 0, 300, 2047, 0, 0);
       settings.start_state = graph.states[0];
+
+      // Two one-line states whose four arcs read score row 0 only, so that a
+      // block of one beat can start from them after a core reset.
+      foreach (shift_states[k]) begin
+        logic [63:0] arcs[$];
+        shift_states[k] = graph.states[k + 1];
+        for (int a = 0; a < 4; a++)
+          arcs.push_back(make_arc(graph.states[rng.below(40)], 16'(rng.range(0, 300)), 11'(rng.below(16)), 0,
+                                  a == 3));
+        graph.place(shift_states[k], arcs, 1, rng);
+      end
       load_graph(graph);
       setup_registers(graph);
+      score_pairs(graph, shift_states);
 
       // eight lanes, one beat each in turn
       for (int lane = 0; lane < 8; lane++)
@@ -1089,6 +1102,85 @@ package wfst_bench;
         fail($sformatf("the port was held only %0d cycles behind a block for busy lane 3", longest_hold));
       hold_stream = -1;
       hold_armed = 0;
+    endtask
+
+    // Blocks of two idle lanes, one beat of each in turn with score_valid
+    // high throughout. Returns the cycles from the first beat taken to the
+    // 256th, both counted.
+    task score_pair(int lane_a, int lane_b, output longint cycles);
+      scores.taken_cycles.delete();
+      scores.log_taken = 1;
+      scores.next_pick = 0;
+      send(normal_block(fresh_stream(lane_a), rng, 600));
+      send(normal_block(fresh_stream(lane_b), rng, 600));
+      while (scores.taken_cycles.size() < 2 * BEATS_PER_BLOCK)
+        @(negedge sys.core_clk);
+      scores.log_taken = 0;
+      cycles = scores.taken_cycles[2*BEATS_PER_BLOCK-1] - scores.taken_cycles[0] + 1;
+    endtask
+
+    // Two lanes interleaved beat by beat must carry one beat per cycle. An
+    // idle lane raises its command ready for single cycles from the end of
+    // its last decode, so a block's dispatch, and the phase of the lane's
+    // beats, follow that cycle rather than the block's arrival. Each pair
+    // therefore runs first in the phase that the core reset gives, and again
+    // after its second lane has decoded two one-beat blocks whose only misses
+    // answer 4 and 5 cycles late, which moves that lane by an odd number of
+    // cycles.
+    task score_pairs(Graph graph, logic [23:0] shift_states[2]);
+      int pairs[4][2];
+      longint cycles[4][2];
+      longint worst;
+      int stream;
+
+      // Until a lane takes its first beat, the port runs ahead only by its
+      // two-beat ingress and the lane's two credits. Filling each lane's
+      // four-cycle credit loop once is the allowance over 256 cycles.
+      int allowance;
+      allowance = 8;
+
+      // a column's two lanes, neighbours in each row, far columns across rows
+      pairs = '{'{0, 4}, '{1, 2}, '{3, 5}, '{6, 7}};
+      scores.rotate = 1;
+      foreach (pairs[p])
+        score_pair(pairs[p][0], pairs[p][1], cycles[p][0]);
+      while (pending_total > 0)
+        @(negedge sys.core_clk);
+
+      core_reset(16);
+      wait_core(4);
+      setup_registers(graph);
+      for (int k = 0; k < 2; k++) begin
+        reg_write(REG_START_STATE, {8'b0, shift_states[k]});
+        set_axi(100, 100, 100, 4 + k, 4 + k, 2, 8, 0);
+        foreach (pairs[p]) begin
+          stream = fresh_stream(pairs[p][1]);
+          send(short_block(stream, 1, rng, 600));
+          while (pending[stream].frames.size() > 0)
+            @(negedge sys.core_clk);
+        end
+      end
+      reg_write(REG_START_STATE, {8'b0, settings.start_state});
+      set_axi(100, 100, 100, 4, 12, 2, 8, 0);
+      foreach (pairs[p])
+        score_pair(pairs[p][0], pairs[p][1], cycles[p][1]);
+      scores.rotate = 0;
+
+      worst = 0;
+      foreach (pairs[p]) begin
+        $display("lanes %0d and %0d interleaved: %0d and %0d cycles for 256 beats", pairs[p][0], pairs[p][1],
+                 cycles[p][0], cycles[p][1]);
+        for (int k = 0; k < 2; k++) begin
+          if (cycles[p][k] > worst)
+            worst = cycles[p][k];
+          if (cycles[p][k] > 2 * BEATS_PER_BLOCK + allowance)
+            fail($sformatf("lanes %0d and %0d interleaved beat by beat took %0d cycles for 256 beats %s, expected at most %0d",
+                           pairs[p][0], pairs[p][1], cycles[p][k],
+                           k == 0 ? "after the core reset" : $sformatf("with lane %0d moved a cycle", pairs[p][1]),
+                           2 * BEATS_PER_BLOCK + allowance));
+        end
+      end
+      $display("FIGURE pair_cycles_worst %0d", worst);
     endtask
 
     // -------------------------------------------------------------------

@@ -32,6 +32,10 @@ package wfst_scores;
     longint beats;
     longint cycle;
 
+    // source cycle of every beat taken while logging is on
+    bit log_taken = 0;
+    longint taken_cycles[$];
+
     // pins
     logic ready;
     logic valid;
@@ -122,6 +126,8 @@ package wfst_scores;
 
       if (valid && ready) begin
         beats++;
+        if (log_taken)
+          taken_cycles.push_back(cycle);
         if (position[current] == 0)
           started.push_back(active[current]);
         position[current]++;
