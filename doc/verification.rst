@@ -81,14 +81,17 @@ Every run checks the following on every stream-frame and every transfer:
   CNT_FRAME_CYCLES covers every block's score load.
 
 A watchdog ends a run that exceeds its time limit or waits 200 us for a
-record. A run prints ``BENCH PASS`` only when no check failed.
+record (600 us in ``long_frames``, whose longest stream-frame takes about
+330 us). A run prints ``BENCH PASS`` only when no check failed.
 
 Runs
 ----
 
-The runs are listed in ``tb/runs.txt``. Sign-off appends the core clock's
-period (``+period_ns=0.909``) to each. ``+trace`` prints every block start,
-burst and TAP cycle, for debugging.
+The runs are listed in ``tb/runs.txt``. Sign-off runs all of them except
+``long_frames``, which is too long for its bench and runs in ``make
+arc-lanes`` instead, and appends the core clock's period
+(``+period_ns=0.909``) to each. ``+trace`` prints every block start, burst
+and TAP cycle, for debugging.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +225,21 @@ burst and TAP cycle, for debugging.
        lane differ (the sign-off's gate-level runs, release-1).
      - *Test access port*, the memory test compares, resets during the
        memory test
+   * - ``+test=long_frames``
+     - Stream 137 runs two stream-frames from a start state of 64 full lines,
+       whose 256 arcs lead to 256 long states of 64 full lines in slots of
+       their own, and every arc of those leads to state 0x20. Frame 0 keeps
+       all 256 states, and frame 1 evaluates 65,536 arcs within the beam, so
+       the record's word 7 must read 65,535 and CNT_ARCS 65,792 (``FIGURE
+       long_frames_arcs``), after the bench has checked that the model
+       predicts both. CNT_FRAME_CYCLES must cover the span of each decode's
+       misses. After CONTROL.clear, a fresh stream-frame of state 0x20 in
+       lane 6, whose only read the fabric holds back for more than 70,000
+       cycles after the dispatch, must give CNT_FRAME_CYCLES of at least
+       70,000 (``FIGURE slow_read_frame_cycles``). Every stream-frame of the
+       run misses, so CNT_HIT_ARCS and CNT_HIT_CYCLES must stay 0.
+     - *Registers*: counters wrap at 2\ :sup:`32`, and only the record's
+       word 7 saturates
 
 Where requests meet
 -------------------
@@ -508,15 +526,19 @@ the sign-off's bench may not do, so the sign-off builds the bench without it.
 Other values of ARC_LANES
 -------------------------
 
-``make arc-lanes`` lints the RTL at ``ARC_LANES`` = 2, 3, 5 and 6 with
-Verilator's default warnings, elaborates it with the cells and macros as black
-boxes, and runs the bench in the simulator at each value. It changes only a
+``make arc-lanes`` lints the RTL at ``ARC_LANES`` = 2 to 6 with Verilator's
+default warnings, elaborates it with the cells and macros as black boxes, and
+runs the bench in the simulator at each value. It changes only a
 copy of the package under ``build/arc-lanes/``, and a run passes when its last
 verdict is ``BENCH PASS``. The workload run cannot stand in, because its 256
 one-line states overflow the 128 lines that the arc cache keeps at
 ``ARC_LANES`` = 2. ``hazards`` fills every token bank in turn, so it covers an
 odd bank count at 3 and 5 and banks 4 and 5, whose group states lie above
 511, at 6. At 2 and 3 its all-pass case fits the table's 256 and 384 slots.
+``long_frames`` runs at 4 and at 2, whose table holds exactly the 256
+survivors that a stream-frame of 65,536 arcs needs. Its long states read
+one line at a time, and every line misses, so the run takes about 350,000
+core cycles at 4 and 435,000 at 2.
 
 The runs below passed on the tree committed as eec5401.
 

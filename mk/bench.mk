@@ -5,10 +5,14 @@
 # The workload run assumes that its 256 one-line states fit the arc cache,
 # which holds 128 lines at ARC_LANES = 2, so random traffic is run instead.
 # The hazards run fills every token bank in turn, an odd number of them at 3
-# and 5. Banks 4 and 5 take their states from above 511.
-ARC_LANES_RUNS := 2:traffic 3:hazards 5:hazards 6:traffic 6:hazards
+# and 5. Banks 4 and 5 take their states from above 511. The long_frames run
+# takes some 350,000 cycles, too long for sign-off's bench, so it runs here
+# at the planned value and at 2, whose table keeps just the 256 survivors
+# that a stream-frame of 65,536 arcs needs.
+ARC_LANES_RUNS := 2:traffic 3:hazards 5:hazards 6:traffic 6:hazards 4:long_frames 2:long_frames
 ARC_LANES_RUN_traffic ?= +test=traffic +seed=2
 ARC_LANES_RUN_hazards ?= +test=hazards
+ARC_LANES_RUN_long_frames ?= +test=long_frames
 ARC_LANES_DIR := build/arc-lanes
 
 arc_lanes_value = $(word 1,$(subst :, ,$(1)))

@@ -43,6 +43,7 @@ package wfst_bench;
     bit bist_mode;
     realtime limit_ns;
     realtime last_progress;
+    realtime record_wait_ns;
 
     StreamPending pending[1024];
     int pending_total;
@@ -65,6 +66,8 @@ package wfst_bench;
     int shared_misses;
     int lane_records[8];
     bit lane_overlap[8];
+    longint first_miss_cycle;
+    longint last_miss_cycle;
 
     function new(virtual wfst_clocks clocks, virtual wfst_reg_driver register_port,
                  virtual wfst_tap_driver test_port, string name, int seed_value);
@@ -112,6 +115,9 @@ package wfst_bench;
         sent[s] = 0;
       limit_ns = 0;
       last_progress = 0;
+      record_wait_ns = 200000.0;
+      first_miss_cycle = -1;
+      last_miss_cycle = -1;
     endfunction
 
     function void fail(string text);
@@ -291,6 +297,9 @@ package wfst_bench;
                    burst.write && burst.id[0] ? $sformatf(" frame %0d", burst.beats[0][15:0]) : "");
         if (!burst.write && !burst.id[0]) begin
           misses_seen++;
+          if (first_miss_cycle < 0)
+            first_miss_cycle = core_cycle;
+          last_miss_cycle = core_cycle;
           for (int id = 0; id < 16; id += 2)
             if (id != burst.id)
               foreach (axi.reads[id].items[k])
@@ -349,11 +358,11 @@ package wfst_bench;
           fail($sformatf("watchdog: run exceeded %0.0f ns", limit_ns));
           finish();
         end
-        if (pending_total > 0 && $realtime - last_progress > 200000.0) begin
+        if (pending_total > 0 && $realtime - last_progress > record_wait_ns) begin
           for (int s = 0; s < 1024; s++)
             if (pending[s].frames.size() > 0)
-              fail($sformatf("watchdog: stream %0d frame %0d has no record after 200 us", s,
-                             pending[s].frames[0].frame));
+              fail($sformatf("watchdog: stream %0d frame %0d has no record after %0.0f us", s,
+                             pending[s].frames[0].frame, record_wait_ns / 1000.0));
           finish();
         end
       end
@@ -2230,6 +2239,132 @@ package wfst_bench;
     endtask
 
     // -------------------------------------------------------------------
+    // stream-frames past 65,535 arcs and 65,535 cycles
+
+    // One block, waited for until its record. The misses of its decode lie
+    // between the dispatch and the end of the decode, so their span bounds
+    // the stream-frame's share of CNT_FRAME_CYCLES from below.
+    task long_frame(int stream, longint arcs, int survivors, inout longint span_sum);
+      FrameResult expected;
+      first_miss_cycle = -1;
+      last_miss_cycle = -1;
+      send(constant_block(stream, 0));
+      expected = pending[stream].frames[pending[stream].frames.size()-1];
+      if (expected.arcs != arcs || expected.survivors.size() != survivors ||
+          expected.record[7] != (arcs > 65535 ? 32'd65535 : 32'(arcs)))
+        fail($sformatf("bench: frame %0d predicts %0d arcs, %0d survivors and record word 7 %0d", expected.frame,
+                       expected.arcs, expected.survivors.size(), expected.record[7]));
+      while (pending[stream].frames.size() > 0)
+        @(negedge sys.core_clk);
+      if (first_miss_cycle >= 0)
+        span_sum += last_miss_cycle - first_miss_cycle;
+    endtask
+
+    task test_long_frames();
+      Graph graph;
+      logic [63:0] arcs[$];
+      logic [23:0] long_states[$];
+      bit slot_taken[int];
+      longint span_sum;
+      longint base;
+      int stream;
+      logic [31:0] arcs_count;
+      logic [31:0] frame_cycles;
+      logic [31:0] hit_arcs;
+      logic [31:0] hit_cycles;
+      limit_ns = 1000000;
+      record_wait_ns = 600000.0;
+      scores.lane_aware = 1;
+      settings = random_settings();
+      settings.start_state = 24'hE00000;
+      settings.beam_init = 16'd1000;
+      settings.beam_min = 16'h0000;
+      settings.beam_max = 16'hFFFF;
+      settings.target = 10'h3FF;
+      settings.shift = 0;
+      set_axi(100, 100, 100, 1, 1, 1, 1, 0);
+
+      // State 0x20 has one arc. 256 long states of 64 full lines, 64 lines
+      // apart and each in a slot of its own, lead to it, and the start state
+      // has one arc to each. Frame 0 keeps all 256, so frame 1 evaluates
+      // 65,536 arcs, every one within the beam.
+      graph = new();
+      foreach (graph.region[r])
+        graph.region[r] = 24'h800000;
+      arcs.push_back(make_arc(24'h20, 0, 0, 0, 1));
+      graph.add_state(24'h20, arcs, rng);
+      for (logic [23:0] state = 24'hA00000; long_states.size() < 256; state += 64)
+        if (!slot_taken.exists(slot_of(state))) begin
+          slot_taken[slot_of(state)] = 1;
+          long_states.push_back(state);
+          arcs.delete();
+          for (int a = 0; a < 256; a++)
+            arcs.push_back(make_arc(24'h20, 16'(rng.below(100)), 11'(rng.below(2048)), 0, a == 255));
+          graph.add_state(state, arcs, rng);
+        end
+      arcs.delete();
+      foreach (long_states[i])
+        arcs.push_back(make_arc(long_states[i], 16'(rng.below(100)), 11'(rng.below(2048)), 0, i == 255));
+      graph.add_state(settings.start_state, arcs, rng);
+      load_graph(graph);
+      setup_registers(graph);
+
+      // two stream-frames of stream 137 in lane 1
+      stream = 137;
+      span_sum = 0;
+      long_frame(stream, 256, 256, span_sum);
+      long_frame(stream, 65536, 1, span_sum);
+      wait_idle(400000.0);
+      check_counters("long frames");
+      reg_read(REG_CNT_ARCS, arcs_count);
+      reg_read(REG_CNT_FRAME_CYCLES, frame_cycles);
+      reg_read(REG_CNT_HIT_ARCS, hit_arcs);
+      reg_read(REG_CNT_HIT_CYCLES, hit_cycles);
+      $display("long frames: CNT_ARCS %0d (model %0d), CNT_FRAME_CYCLES %0d over misses spanning %0d cycles",
+               arcs_count, model.count_arcs, frame_cycles, span_sum);
+      $display("FIGURE long_frames_arcs %0d", arcs_count);
+      if (model.count_arcs != 32'd65792)
+        fail($sformatf("bench: the model predicts CNT_ARCS %0d, expected 65,792", model.count_arcs));
+      if (longint'(frame_cycles) < span_sum)
+        fail($sformatf("long frames: CNT_FRAME_CYCLES %0d, below the %0d cycles that the misses of the decodes span",
+                       frame_cycles, span_sum));
+
+      // Every stream-frame of this run misses, so neither hit counter moves.
+      if (hit_arcs != 0 || hit_cycles != 0)
+        fail($sformatf("long frames: CNT_HIT_ARCS %0d and CNT_HIT_CYCLES %0d after stream-frames that all missed",
+                       hit_arcs, hit_cycles));
+
+      // A fresh stream-frame of the one-line state 0x20 in lane 6. The fabric
+      // holds axi_arready low from before the block until 70,000 cycles after
+      // its third beat is taken, which follows the dispatch, because the
+      // ingress buffer holds two beats. The frame's only read waits that long.
+      clear_counters();
+      flush();
+      settings.start_state = 24'h20;
+      reg_write(REG_START_STATE, {8'b0, settings.start_state});
+      stream = fresh_stream(6);
+      axi.ar_ready_percent = 0;
+      base = scores.beats;
+      send(constant_block(stream, 0));
+      while (scores.beats < base + 3)
+        @(negedge sys.core_clk);
+      wait_core(70000);
+      axi.ar_ready_percent = 100;
+      wait_idle(400000.0);
+      check_counters("slow read");
+      reg_read(REG_CNT_FRAME_CYCLES, frame_cycles);
+      reg_read(REG_CNT_HIT_ARCS, hit_arcs);
+      reg_read(REG_CNT_HIT_CYCLES, hit_cycles);
+      $display("FIGURE slow_read_frame_cycles %0d", frame_cycles);
+      if (frame_cycles < 70000)
+        fail($sformatf("slow read: CNT_FRAME_CYCLES %0d after a read held 70,000 cycles, expected at least 70,000",
+                       frame_cycles));
+      if (hit_arcs != 0 || hit_cycles != 0)
+        fail($sformatf("slow read: CNT_HIT_ARCS %0d and CNT_HIT_CYCLES %0d after a stream-frame that missed",
+                       hit_arcs, hit_cycles));
+    endtask
+
+    // -------------------------------------------------------------------
     // one run
 
     task run();
@@ -2251,6 +2386,7 @@ package wfst_bench;
         "reset_transfers": test_reset_transfers();
         "hazards": test_hazards();
         "spill": test_spill();
+        "long_frames": test_long_frames();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish();
