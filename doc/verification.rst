@@ -371,6 +371,11 @@ two memory tests and the wait past a cut one. With it the eleven runs took
 beside other jobs, and ``bist_faults`` took 10.1 s and 8.7 s of that. The
 aim of 40 s is exceeded, and sign-off notes it.
 
+The pairs of lanes at the start of ``scores`` take it from 11,571 to 16,554
+core cycles, and from 3.2 s to 4.1 to 4.6 s in Verilator run by hand, which
+adds about 1 s to the sign-off runs. Sign-off's bench check was not run
+again with them.
+
 Coverage
 --------
 
@@ -538,7 +543,7 @@ odd bank count at 3 and 5 and banks 4 and 5, whose group states lie above
 ``long_frames`` runs at 4 and at 2, whose table holds exactly the 256
 survivors that a stream-frame of 65,536 arcs needs. Its long states read
 one line at a time, and every line misses, so the run takes about 350,000
-core cycles at 4 and 435,000 at 2.
+core cycles at 4 and 435,000 at 2, which the simulator ran in 18 s and 15 s.
 
 The runs below passed on the tree committed as eec5401.
 
