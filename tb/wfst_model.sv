@@ -500,6 +500,7 @@ package wfst_model;
           int lines;
           bit long_state;
           bit finished;
+          bit failed;
 
           if (skipped[i])
             continue;
@@ -510,12 +511,19 @@ package wfst_model;
           if (long_state)
             lines = 64;
           finished = 0;
+          failed = 0;
           for (int k = 0; k < lines && !finished; k++) begin
             beat_addr_t address;
             beat_t line;
             address = line_address(state + 24'(k));
-            if (read_error.exists(address)) begin
+
+            // A failed line has no arcs and no flags. Its flags are unknown,
+            // so it ends a long state, and it raises no format error itself.
+            failed = read_error.exists(address);
+            if (failed) begin
               result.read_error = 1;
+              if (long_state)
+                break;
               continue;
             end
             if (!graph.exists(address)) begin
@@ -545,7 +553,7 @@ package wfst_model;
               end
             end
           end
-          if (!finished)
+          if (!finished && !failed)
             result.arc_format = 1;
         end
 
