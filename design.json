@@ -84,6 +84,7 @@
       "+test=workload",
       "+test=traffic +seed=2",
       "+test=traffic +seed=3 +errors=1",
+      "+test=error_lines",
       "+test=scores",
       "+test=registers",
       "+test=tap",

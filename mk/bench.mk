@@ -11,6 +11,10 @@ ARC_LANES_RUN_traffic ?= +test=traffic +seed=2
 ARC_LANES_RUN_hazards ?= +test=hazards
 ARC_LANES_DIR := build/arc-lanes
 
+# Lines whose miss read fails, where a line takes two cycles
+ARC_LANES_RUNS += 2:error_lines 3:error_lines
+ARC_LANES_RUN_error_lines ?= +test=error_lines
+
 arc_lanes_value = $(word 1,$(subst :, ,$(1)))
 arc_lanes_test = $(word 2,$(subst :, ,$(1)))
 ARC_LANES_VALUES := $(sort $(foreach pair,$(ARC_LANES_RUNS),$(call arc_lanes_value,$(pair))))

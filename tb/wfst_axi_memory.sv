@@ -33,6 +33,10 @@ package wfst_axi;
   class AxiMemory;
     // memory image; the reference model holds the error sets
     beat_t memory[beat_addr_t];
+
+    // lines whose next read answers with an error, and miss reads by line
+    bit fail_once[beat_addr_t];
+    int line_reads[beat_addr_t];
     Reference model;
     Rng rng;
 
@@ -252,6 +256,8 @@ package wfst_axi;
           fail($sformatf("reload of stream %0d while a write to it has no response", burst.stream()));
         reads[arid].items.push_back(burst);
         reads_open++;
+        if (!arid[0])
+          line_reads[burst.beat_address(0)]++;
         log.push_back(burst);
       end
 
@@ -277,13 +283,15 @@ package wfst_axi;
         rvalid = 1;
         rid = read_beat.id;
         rdata = fetch(address);
-        rresp = model.read_error.exists(address) ? 2'b10 : 2'b00;
+        rresp = model.read_error.exists(address) || fail_once.exists(address) ? 2'b10 : 2'b00;
         rlast = (read_beat.done == read_beat.length - 1);
       end else begin
         rvalid = 0;
         rlast = 0;
       end
       if (rvalid && rready) begin
+        if (fail_once.exists(read_beat.beat_address(read_beat.done)))
+          fail_once.delete(read_beat.beat_address(read_beat.done));
         read_beat.done++;
         if (read_beat.done == read_beat.length) begin
           void'(reads[read_beat.id].items.pop_front());

@@ -991,6 +991,196 @@ package wfst_bench;
     endtask
 
     // -------------------------------------------------------------------
+    // lines whose miss read fails
+
+    int line_reads_expected[int];
+
+    function logic [63:0] random_arc(logic [23:0] destination, bit last);
+      return make_arc(destination, 16'(rng.range(0, 200)), 11'(rng.below(2048)), 12'(rng.next()), last);
+    endfunction
+
+    // All states from 0x1000 are long. One-line states 0x40 to 0x44, 0x100
+    // to 0x111 and 0x300, a 64-line state at 0x1000, the five-line state
+    // 0x2000 with 18 arcs, and right behind it the five-line state 0x2005,
+    // whose 20 arcs all go to 0x300.
+    function Graph error_lines_graph();
+      Graph graph;
+      logic [63:0] arcs[$];
+      graph = new();
+      for (int r = 0; r < 4; r++)
+        graph.region[r] = 24'h1000;
+
+      for (int a = 0; a < 4; a++)
+        arcs.push_back(random_arc(24'h41 + 24'(a), a == 3));
+      graph.add_state(24'h40, arcs, rng);
+      for (int s = 'h41; s <= 'h44; s++) begin
+        arcs.delete();
+        arcs.push_back(random_arc(24'h40, 1));
+        graph.add_state(24'(s), arcs, rng);
+      end
+
+      arcs.delete();
+      for (int a = 0; a < 256; a++)
+        arcs.push_back(random_arc(24'h41 + 24'(a % 4), a == 255));
+      graph.add_state(24'h1000, arcs, rng);
+
+      // padding arcs 2 and 3 of line 0x2004 carry no last flag
+      arcs.delete();
+      for (int a = 0; a < 18; a++)
+        arcs.push_back(random_arc(24'h100 + 24'(a), a == 17));
+      graph.add_state(24'h2000, arcs, rng);
+      graph.lines[24'h2004][64*2+63] = 0;
+      graph.lines[24'h2004][64*3+63] = 0;
+      arcs.delete();
+      for (int a = 0; a < 20; a++)
+        arcs.push_back(random_arc(24'h300, a == 19));
+      graph.add_state(24'h2005, arcs, rng);
+
+      for (int s = 0; s < 18; s++) begin
+        arcs.delete();
+        for (int a = 0; a < 4; a++)
+          arcs.push_back(random_arc(24'h140 + 24'((s + a) % 24), a == 3));
+        graph.add_state(24'h100 + 24'(s), arcs, rng);
+      end
+      arcs.delete();
+      arcs.push_back(random_arc(24'h301, 1));
+      graph.add_state(24'h300, arcs, rng);
+      return graph;
+    endfunction
+
+    // each case starts from an empty cache, zero counters and a clear ERROR
+    task error_lines_start(logic [23:0] start_state);
+      settings.start_state = start_state;
+      reg_write(REG_START_STATE, {8'b0, start_state});
+      flush();
+      clear_counters();
+      reg_write(REG_ERROR, 32'hF);
+      axi.line_reads.delete();
+    endtask
+
+    // A block for the stream, and the model's prediction held to the
+    // case's own figures
+    task send_checked(string what, int stream, int arcs, int survivors, bit read_error);
+      int count;
+      FrameResult expected;
+      count = pending[stream].frames.size();
+      send(normal_block(stream, rng, 300));
+      if (pending[stream].frames.size() == count)
+        return;
+      expected = pending[stream].frames[count];
+      if (expected.arcs != arcs || expected.survivors.size() != survivors || expected.read_error != read_error ||
+          expected.arc_format)
+        fail($sformatf("bench: %s predicts %0d arcs, %0d survivors, error flag %0d and format flag %0d", what,
+                       expected.arcs, expected.survivors.size(), expected.read_error, expected.arc_format));
+      foreach (expected.survivors[i])
+        if (expected.survivors[i][23:0] == 24'h300)
+          fail($sformatf("bench: %s keeps state 0x300", what));
+    endtask
+
+    // miss reads of each line since the last check, against the lines expected
+    function void check_line_reads(string what);
+      foreach (axi.line_reads[address]) begin
+        int line;
+        int count;
+        line = int'(address[23:0]);
+        count = line_reads_expected.exists(line) ? line_reads_expected[line] : 0;
+        if (axi.line_reads[address] != count)
+          fail($sformatf("%s: line 0x%0h read %0d times, expected %0d", what, line, axi.line_reads[address],
+                         count));
+      end
+      foreach (line_reads_expected[line])
+        if (!axi.line_reads.exists(model.line_address(24'(line))))
+          fail($sformatf("%s: line 0x%0h read 0 times, expected %0d", what, line, line_reads_expected[line]));
+      axi.line_reads.delete();
+      line_reads_expected.delete();
+    endfunction
+
+    task check_error_register(string what, logic [31:0] value);
+      if (model.error_bits != value)
+        fail($sformatf("bench: %s predicts ERROR 0x%0h, expected 0x%0h", what, model.error_bits, value));
+      check_counters(what);
+    endtask
+
+    // The first read of the last line of a start state fails and every
+    // later read answers OKAY. The line is read once and neither evaluated
+    // nor cached, so a fresh stream-frame after it, if arcs is not 0, reads
+    // the line again.
+    task error_line_once(string what, int stream, logic [23:0] start_state, int lines, int failed_arcs,
+                         int failed_survivors, int arcs, int survivors);
+      beat_addr_t address;
+      error_lines_start(start_state);
+      address = model.line_address(start_state + 24'(lines - 1));
+      model.read_error[address] = 1;
+      send_checked(what, stream, failed_arcs, failed_survivors, 1);
+      model.read_error.delete(address);
+      axi.fail_once[address] = 1;
+      wait_idle(400000.0);
+      check_error_register(what, 32'h2);
+      for (int k = 0; k < lines; k++)
+        line_reads_expected[start_state + k] = 1;
+      check_line_reads(what);
+      if (arcs > 0) begin
+        reg_write(REG_ERROR, 32'hF);
+        reg_write(REG_STREAM_RESET, stream);
+        send_checked({what, ", fresh again"}, stream, arcs, survivors, 0);
+        wait_idle(400000.0);
+        check_error_register({what, ", fresh again"}, 32'h0);
+        line_reads_expected[start_state + lines - 1] = 1;
+        check_line_reads({what, ", fresh again"});
+      end
+      axi.fail_once.delete();
+    endtask
+
+    // Every read of one line of state 0x2000 fails. The line ends the
+    // state, so the lines behind it and state 0x2005 are never read, and
+    // the next frame carries on from the tokens of the lines before it.
+    task error_line_ends_state(string what, int stream, int failed_line, int next_arcs, int next_survivors);
+      beat_addr_t address;
+      error_lines_start(24'h2000);
+      address = model.line_address(24'h2000 + 24'(failed_line));
+      model.read_error[address] = 1;
+      send_checked(what, stream, 4 * failed_line, 4 * failed_line, 1);
+      if (next_arcs > 0)
+        send_checked({what, ", next frame"}, stream, next_arcs, next_survivors, 0);
+      wait_idle(400000.0);
+      check_error_register(what, 32'h2);
+      for (int k = 0; k <= failed_line; k++)
+        line_reads_expected[24'h2000 + k] = 1;
+      if (next_arcs > 0)
+        for (int s = 0; s < 4 * failed_line; s++)
+          line_reads_expected[24'h100 + s] = 1;
+      check_line_reads(what);
+      model.read_error.delete(address);
+    endtask
+
+    task test_error_lines();
+      Graph graph;
+      limit_ns = 1000000;
+      scores.lane_aware = 1;
+      settings = random_settings();
+      settings.beam_init = 16'h4000;
+      settings.beam_min = 16'h0;
+      settings.beam_max = 16'hFFFF;
+      settings.target = 10'h3FF;
+      settings.shift = 0;
+      set_axi(100, 100, 100, 1, 6, 2, 8, 30);
+      graph = error_lines_graph();
+      settings.start_state = 24'h40;
+      load_graph(graph);
+      setup_registers(graph);
+
+      // a one-line state, stream 389 of lane 3 as miss ID {3, 0}
+      error_line_once("one-line state 0x40", 389, 24'h40, 1, 0, 0, 4, 4);
+
+      // the last line of a 64-line state, which ends the state anyway
+      error_line_once("line 0x103F of state 0x1000", fresh_stream(5), 24'h1000, 64, 252, 4, 0, 0);
+
+      // the line with the last flag, then a middle line
+      error_line_ends_state("line 0x2004 of state 0x2000", fresh_stream(6), 4, 64, 19);
+      error_line_ends_state("line 0x2002 of state 0x2000", fresh_stream(0), 2, 0, 0);
+    endtask
+
+    // -------------------------------------------------------------------
     // score port: interleaving, malformed blocks, block order, head-of-line hold
 
     task test_scores();
@@ -2151,6 +2341,7 @@ package wfst_bench;
       case (test_name)
         "workload": test_workload();
         "traffic": test_traffic();
+        "error_lines": test_error_lines();
         "scores": test_scores();
         "registers": test_registers();
         "tap": test_tap();
