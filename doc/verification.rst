@@ -124,6 +124,23 @@ burst and TAP cycle, for debugging.
        each fresh stream-frame. Checks the record flags, ERROR and its
        write-one-to-clear bits.
      - *Error responses*, *Graph*, empty frames
+   * - ``+test=error_lines``
+     - Four cases, with every region bound at 0x1000, in which a fresh
+       stream-frame meets a line whose miss read answers SLVERR. First the
+       first read of the one-line start state 0x40 fails for stream 389
+       (miss ID {3, 0}), then the first read of the last line of a 64-line
+       start state. The line must be read once and none of its arcs
+       evaluated, and a fresh stream-frame after the first case must read
+       line 0x40 again and evaluate it. Then every read of line 0x2004,
+       which holds the last flag of the five-line state 0x2000, fails, and
+       in the last case every read of its middle line 0x2002. The failed
+       line ends the state, so neither the lines behind it nor the
+       five-line state 0x2005 that follows it in memory may be read, and
+       the next frame carries on from the tokens kept. After each case the
+       miss reads of every line must equal the count expected, CNT_ARCS
+       must equal the model's, and ERROR must show axi_read alone. The
+       bench also checks the model's arc and survivor counts of each frame.
+     - *Error responses*, *Graph*, ``ARC_LANES`` 2 and 3
    * - ``+test=scores``
      - Eight lanes interleaved beat by beat (``FIGURE score_beats_per_cycle``,
        at least 0.9); a short block, a block without ``score_last`` and a
@@ -338,6 +355,14 @@ ten runs at about 28 s on a machine as quiet as the first run's. The ten runs
 also passed in Verilator from two random starts each, and sign-off's mutant
 check ran them from all ones. No run fails in sign-off's simulator, so
 ``tb/pending`` holds nothing.
+
+``error_lines`` takes the twelfth and last run of sign-off's bench. It
+simulates 6,895 core cycles, which took 1.6 to 1.7 s in Verilator run by
+hand. Sign-off's bench check passed all twelve runs, with ``scores`` at
+11,571 core cycles, while the machine's load average stayed near 4. The
+runs' wall-clock times summed to 33.1 s on ``wfst_cluster`` and 32.6 s on
+``wfst_lane``, of which ``error_lines`` took 1.3 s and 1.2 s, and the whole
+check took 54 s and 48 s with its build.
 
 ``bist_faults`` adds about 30,000 simulated core cycles, most of them in its
 two memory tests and the wait past a cut one. With it the eleven runs took
@@ -558,3 +583,7 @@ printed. A copy of the bench whose group search stopped at state 255 failed
 search passed the same run in 32,825 core cycles without filling either
 bank. At ``ARC_LANES`` = 4 the groups, and the run's 30,715 core cycles, are
 unchanged.
+
+``error_lines`` also runs at 2 and 3, where a line takes two cycles and the
+arc cache looks it up as two sub-lines. At each value the run took 7,385
+core cycles and about 2 s in the simulator.
