@@ -253,14 +253,20 @@ ROUTE_CHECK_FILES = 7_grt.log 7_grt.congestion.rpt 8_route.log $(foreach mode,$(
 check-route: $(foreach level,$(LEVELS),$(addprefix build/$(level)/,$(ROUTE_CHECK_FILES)))
 	python3 scripts/check_route.py $(LEVELS)
 	@# The check must also catch a lane with router markers left.
+	rm -rf build/route-check-bad
 	mkdir -p build/route-check-bad/wfst_lane
 	cp $(addprefix build/wfst_lane/,$(ROUTE_CHECK_FILES)) build/route-check-bad/wfst_lane/
 	sed -i 's/^Routing: .*/Routing: 0 wiring faults, 3 router markers/' build/route-check-bad/wfst_lane/8_route.log
 	! python3 scripts/check_route.py --root build/route-check-bad wfst_lane > build/route-check-bad/check.txt
 	grep -q '^FAIL route/wfst_lane/router_markers' build/route-check-bad/check.txt
+	@# It must also catch a congestion report lost while the log summarizes edges over capacity.
+	grep -q 'GRT-9010' build/route-check-bad/wfst_lane/7_grt.log
+	rm build/route-check-bad/wfst_lane/7_grt.congestion.rpt
+	! python3 scripts/check_route.py --root build/route-check-bad wfst_lane > build/route-check-bad/check_lost.txt
+	grep -q '^FAIL route/wfst_lane: .*congestion.rpt: missing' build/route-check-bad/check_lost.txt
 	@# It must also catch a top whose global route leaves edges short of free tracks.
 	mkdir -p build/route-check-bad/wfst_cluster
-	cp $(addprefix build/wfst_cluster/,$(ROUTE_CHECK_FILES)) build/route-check-bad/wfst_cluster/
+	for file in $(ROUTE_CHECK_FILES); do [ ! -e build/wfst_cluster/$$file ] || cp build/wfst_cluster/$$file build/route-check-bad/wfst_cluster/; done
 	grep -q ' 0 gcell edges short of free tracks' build/route-check-bad/wfst_cluster/7_grt.log
 	sed -i 's/ 0 gcell edges short of free tracks/ 2 gcell edges short of free tracks/' build/route-check-bad/wfst_cluster/7_grt.log
 	! python3 scripts/check_route.py --root build/route-check-bad wfst_cluster > build/route-check-bad/check_cluster.txt

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold each routed level to no overflow, no router marker or wiring fault, and no negative slack, unless signoff/pending lists it."""
 
+import os
 import re
 import sys
 
@@ -34,9 +35,25 @@ def figures(root, level):
     log = open(f"{build}/7_grt.log").read().splitlines()
     summary = [line for line in log if "GRT-9010" in line]
     estimate = [line for line in log if "GRT-9012" in line]
-    short = estimate and not re.search(r"\b0 gcell edges short of free tracks", estimate[-1])
-    edges = open(f"{build}/7_grt.congestion.rpt").read().count("violation type:")
-    if short or (edges and not (summary and "all have free tracks" in summary[-1])):
+    short = 0
+    if estimate:
+        match = re.search(r"\b(\d+) gcell edges short of free tracks", estimate[-1])
+        if not match:
+            raise ValueError(f"{build}/7_grt.log: unread estimate: {estimate[-1]}")
+        short = int(match.group(1))
+    # The router writes the congestion report, and its summary, only when
+    # some edge is over the adjusted capacity, so a missing report counts as
+    # none only where the log has the estimate and no such summary.
+    report = f"{build}/7_grt.congestion.rpt"
+    if os.path.exists(report):
+        edges = open(report).read().count("violation type:")
+    elif summary or not estimate:
+        raise ValueError(f"{report}: missing")
+    else:
+        edges = 0
+    if short:
+        found["overflow"] = (short, "gcell edges short of free tracks in the global route's estimate")
+    elif edges and not (summary and "all have free tracks" in summary[-1]):
         found["overflow"] = (edges, "gcell edges over capacity after global routing")
     else:
         found["overflow"] = (0, f"gcell edges without free tracks after global routing ({edges} over the adjusted capacity)")
