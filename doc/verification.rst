@@ -432,15 +432,20 @@ uncommitted change of the scheduler in the tree (hence its 1,720 lines).
 The figures after come from the same runs at 97126eb with uncommitted bench
 changes. The paused TAP shifts of the ``tap`` run reached the controller's
 Pause and Exit2 states, which were the rest of the cluster's misses outside
-the lane.
+the lane. With the wider done reports, the mended arc cache and the runs
+``error_lines`` and the two-lane pairs of ``scores``, ``make function`` at
+3841b96 read 99.40% of lines (1,809 of 1,820) and 97.79% of branches (709
+of 725) on the cluster, and 99.12% (1,123 of 1,133) and 97.06% (495 of 510)
+on the lane.
 What stays unreached is of three kinds:
 
 * default arms of state machines whose every code is named or unused
   (``lane_arc_cache``, ``lane_ctrl``, ``lane_frontier``, ``lane_spill``),
   and the second half-line of the arc cache and fetch, which only
   ``ARC_LANES`` below 4 uses;
-* saturations that a short run cannot reach: 65,535 arcs or cycles in one
-  stream-frame (``lane_ctrl``), more than 1,023 collisions in one frame
+* saturations that a short run cannot reach: a record's arc count past
+  65,535 (``lane_spill``), which only ``long_frames`` reaches, outside
+  sign-off's runs, more than 1,023 collisions in one frame
   (``lane_token_table``), and a token cost past 0xFFFFFF (``lane_arc_unit``),
   which the cluster's own survivors never reach, since their costs are
   relative and at most the 16-bit beam;
