@@ -31,13 +31,15 @@ The x positions lie on the site grid and the y positions on the M4 track
 pitch (48 nm), so the macro pins sit on their tracks. A column that would
 reach into the 12 µm band along the south edge stops the floorplan.
 
-All 1,248 lane pins sit on the south edge on M5, in the order of the lane's
+All 1,291 lane pins sit on the south edge on M5, in the order of the lane's
 pin file. The west half takes the test ports, the configuration, the
 scheduler's commands and reports and the score beats, ``core_clk`` and
 ``core_rst_n`` sit at the middle, and the east half takes the read and write
 traffic. The 16 scan pins sit in pairs in two stretches of 4% of the edge on
-either side of the middle, and the others spread evenly over the rest, about
-three M5 tracks (0.14 µm) a pin. At two tracks a pin, which the first layouts
+either side of the middle, and the others spread over the rest, 869 of the
+gaps three M5 tracks (0.144 µm) wide and 395 two tracks wide in release-6.
+At two tracks a pin
+over a whole stretch, which the first layouts
 had with the scan pins over a third of the edge, an upper lane's wires asked
 for more M7 tracks over the lower lane than the top's router could give.
 

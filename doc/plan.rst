@@ -517,7 +517,7 @@ Pins per edge
      - no signal pins
    * - lane
      - south
-     - 1,248
+     - 1,291
      - every signal port
    * - lane
      - north, west, east
@@ -531,14 +531,14 @@ The scan pins sit under their lanes' columns, so no chain end crosses the
 strip. The 84 west pins stay within the lowest 58 µm of the west edge (0.69
 µm a pin), inside the strip, since the lanes above it leave no way in.
 
-A lane's 1,248 pins spread over its whole south edge, 162.9 µm between the
-corner margins, which is 0.13 µm or 2.7 M5 tracks a pin. Over a built lower
+A lane's 1,291 pins spread over its whole south edge, 162.9 µm between the
+corner margins, which is 0.126 µm or 2.6 M5 tracks a pin. Over a built lower
 lane the top has 186.30 / 0.064 = 2,911 M7 tracks, about 2,450 of them clear
-of the supply straps, of which the upper lane's 1,248 wires take 51%. Twice
-the spacing for them would need 2,496 tracks, more than there are. The
+of the supply straps, of which the upper lane's 1,291 wires take 53%. Twice
+the spacing for them would need 2,582 tracks, more than there are. The
 layout leaves every third track empty instead (Floorplan, Clock tree and routing), which
 keeps about 1,670 tracks free and no wire between two others; the upper
-lane's wires then take about 72% of those.
+lane's wires then take about 77% of those.
 
 Timing at the lane boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
