@@ -643,6 +643,9 @@ module cluster_sched
   end
 
   // root sums
+  logic [3:0]  root_frames;
+  logic [3:0]  root_empty;
+  logic [12:0] root_evictions;
   logic [18:0] root_arcs;
   logic [4:0]  root_arcs_high;
   logic [18:0] root_hit_arcs;
@@ -656,8 +659,8 @@ module cluster_sched
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      add_frames <= 4'd0;
-      add_empty <= 4'd0;
+      root_frames <= 4'd0;
+      root_empty <= 4'd0;
       root_arcs <= 19'd0;
       root_arcs_high <= 5'd0;
       root_hit_arcs <= 19'd0;
@@ -668,11 +671,11 @@ module cluster_sched
       root_frame_cycles_high <= 16'd0;
       root_misses <= 19'd0;
       root_misses_high <= 4'd0;
-      add_evictions <= 13'd0;
+      root_evictions <= 13'd0;
       add_errors <= 4'd0;
     end else begin
-      add_frames <= 4'(trunk_frames[0]) + 4'(trunk_frames[1]);
-      add_empty <= 4'(trunk_empty[0]) + 4'(trunk_empty[1]);
+      root_frames <= 4'(trunk_frames[0]) + 4'(trunk_frames[1]);
+      root_empty <= 4'(trunk_empty[0]) + 4'(trunk_empty[1]);
       root_arcs <= 19'(trunk_arcs[0]) + 19'(trunk_arcs[1]);
       root_arcs_high <= 5'(trunk_arcs_high[0]) + 5'(trunk_arcs_high[1]);
       root_hit_arcs <= 19'(trunk_hit_arcs[0]) + 19'(trunk_hit_arcs[1]);
@@ -683,20 +686,27 @@ module cluster_sched
       root_frame_cycles_high <= trunk_frame_cycles_high[0] + trunk_frame_cycles_high[1];
       root_misses <= 19'(trunk_misses[0]) + 19'(trunk_misses[1]);
       root_misses_high <= 4'(trunk_misses_high[0]) + 4'(trunk_misses_high[1]);
-      add_evictions <= 13'(trunk_evictions[0]) + 13'(trunk_evictions[1]);
+      root_evictions <= 13'(trunk_evictions[0]) + 13'(trunk_evictions[1]);
       add_errors <= trunk_errors[0] | trunk_errors[1];
     end
   end
 
-  // high sums joined to the low sums beside the root
+  // High sums joined to the low sums beside the root. The other counts of a
+  // report wait a cycle with them, so that a clear never splits a report.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      add_frames <= 4'd0;
+      add_empty <= 4'd0;
+      add_evictions <= 13'd0;
       add_arcs <= 21'd0;
       add_hit_arcs <= 21'd0;
       add_hit_cycles <= 32'd0;
       add_frame_cycles <= 32'd0;
       add_misses <= 20'd0;
     end else begin
+      add_frames <= root_frames;
+      add_empty <= root_empty;
+      add_evictions <= root_evictions;
       add_arcs <= {root_arcs_high + 5'(root_arcs[18:16]), root_arcs[15:0]};
       add_hit_arcs <= {root_hit_arcs_high + 5'(root_hit_arcs[18:16]), root_hit_arcs[15:0]};
       add_hit_cycles <= {root_hit_cycles_high + 16'(root_hit_cycles[18:16]), root_hit_cycles[15:0]};
