@@ -130,6 +130,7 @@ module lane_arc_cache
   logic                   forward;
   logic                   fill_done;
   logic                   other_failed_q;
+  logic                   other_hit_q;
 
   logic [2:0][REQUEST_W-1:0] replay_q;
   logic [1:0]             replay_count_q;
@@ -190,7 +191,7 @@ module lane_arc_cache
   end
 
   // tag compare in cycle 2
-  assign hit = s2_present_q && (tag_rdata[TAG_W-1:0] == s2_tag);
+  assign hit = (s2_present_q || other_hit_q) && (tag_rdata[TAG_W-1:0] == s2_tag);
   assign miss_detect = s2_valid_q && !squash_q && !hit && !other_failed_q;
   assign miss = miss_detect;
 
@@ -295,6 +296,17 @@ module lane_arc_cache
       other_failed_q <= (SUBLINES > 1) && fill_bad_q && !miss_request_q[META_W];
     end else if (s2_valid_q && !squash_q) begin
       other_failed_q <= 1'b0;
+    end
+  end
+
+  // Other sub-line of a hit. A flush between the two lookups clears only the
+  // presence bit, and the line stays in the banks, so the other sub-line hits
+  // as well and a line is never split between a hit and a failed fill.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      other_hit_q <= 1'b0;
+    end else if (s2_valid_q && !squash_q) begin
+      other_hit_q <= (SUBLINES > 1) && hit && !s2_request_q[META_W];
     end
   end
 
