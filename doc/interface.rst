@@ -499,8 +499,9 @@ takes effect at once, and the stream-frames in flight may then see old and
 new values (their survivors are undefined, but the cluster never hangs and its
 AXI traffic stays legal). STREAM_RESET and CONTROL may be written at any
 time. A flush while a lane decodes clears the cache at once, which can only
-cost misses. A line whose miss is still in flight is evaluated when it returns
-and may be cached after the flush. It holds current arcs, because the graph
+cost misses, and a line whose miss read then fails is not evaluated. A line
+whose miss is still in flight is evaluated when it returns and may be cached
+after the flush. It holds current arcs, because the graph
 does not change while STATUS.busy is 1.
 
 Clearing CONTROL.enable stops new dispatches. A first beat at the head of the

@@ -300,10 +300,13 @@ and ``ARC_LANES`` token banks per side. With fewer than four units a line
 takes two cycles, arc *p* of sub-line *k* going to unit *p* - *k* x ``UNITS``,
 and occupies rows {index, *k*} of each bank, so the cache holds 128 lines,
 indexed by ``line[6:0]`` with a 17-bit tag.
-The fetch issues the two sub-lines of a line one after the other. When the
-fill for sub-line 0 has an error response, the cache answers sub-line 1 of
-that lookup as a failed line as well, with no second read and nothing cached.
-A later lookup of the line reads it again.
+The fetch issues the two sub-lines of a line one after the other, and the
+cache answers both alike. When the fill for sub-line 0 has an error
+response, sub-line 1 is answered as a failed line as well, with no second
+read and nothing cached, and a later lookup of the line reads it again. When
+sub-line 0 hits, sub-line 1 hits too, even after a flush between the two
+lookups, since a flush clears only the presence bits and no fill can come
+between them.
 
 .. list-table::
    :header-rows: 1

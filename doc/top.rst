@@ -54,12 +54,13 @@ two-entry slice under the column. Each lane has two credits. The scheduler
 spends one for every beat it issues to the lane, and the column returns it
 when the lane takes a beat. The loop from issue to returned credit is four
 cycles, which matches a lane that takes a beat every second cycle. A lane's
-ready is low only in the cycle after it takes a beat, so a beat is taken in
-the cycle it reaches the lane's slice, and its credit is back four cycles
-after its issue whatever the lane's phase. With two lanes interleaved beat by
-beat, the port runs at one beat per cycle, apart from three to five cycles at
-the start of the two blocks while the first beats wait for the lanes to take
-their commands.
+ready is low only in the cycle after it takes a beat. With two lanes
+interleaved beat by beat, each lane's beats are issued two cycles apart, so
+each beat is taken in the cycle it reaches the lane's slice and its credit is
+back four cycles after its issue, whatever the lane's phase. The port then
+runs at one beat per cycle, apart from three to five cycles at the start of
+the two blocks while the first beats wait for the lanes to take their
+commands.
 
 A block stays open until ``score_last`` or its 128th beat, whichever comes
 first, which is also where the lane ends it. For example, a block whose
@@ -130,7 +131,9 @@ reports its arcs in 18 bits, its misses in 17 bits and its decode and frame
 cycles in 32 bits. Each of these counts passes the sums as its low 16 bits
 with their carries, and its high bits pass in a narrow sum beside them, so no
 adder behind a wire along the strip is longer than for a 16-bit count. One
-more register after the root joins the high sums to the low ones. The cycle
+more register after the root joins the high sums to the low ones, and the
+frame, empty-frame and collision counts wait there too, so that a clear keeps
+or drops a report whole. The cycle
 sums are taken modulo 2\ :sup:`32`, which keeps them exact in counters that
 wrap at 2\ :sup:`32`. The root sums are added to the 32-bit counters, and
 the error bits are ORed on the same path into ERROR. A counter adds the low
@@ -286,8 +289,8 @@ adds its own pin registers.
      - 2
      - port register, column register
    * - done report, lane to counters
-     - 8, and 9 for the arcs, misses and cycle counts
-     - column, channel, column sum, two strip registers, half sum (split carry), trunk, root sum, then for the arcs, misses and cycle counts the join of their high and low parts
+     - 9, and 8 for ERROR and the done bits
+     - column, channel, column sum, two strip registers, half sum (split carry), trunk, root sum, join of the high and low parts
    * - configuration, register to lane
      - 1
      - column copy
