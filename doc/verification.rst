@@ -215,14 +215,20 @@ and TAP cycle, for debugging.
        between its lanes, as the round-robin merge of the plan's *Top*
        section gives. The lanes of each part decode one graph from one start
        state, and at least one miss must meet another lane's open read of the
-       same line. Last, a fresh stream in every lane runs three frames
+       same line. Then a fresh stream in every lane runs three frames
        over groups of twelve states whose arcs stay in their group and whose
        slots share one bank, so the third frame fills each bank's queue in
        turn on cache hits. The groups are taken from states 0 to 4,095, each
        on its own cache index, and a group short of twelve states fails the
-       run.
+       run. Last, with a bin shift of 3 and TARGET at 10 tokens, a fresh
+       stream in every lane keeps 54 survivors, four in each of bins 0 to
+       11 and six in bins 12 to 15, two of them with relative costs past
+       bin 15, and drops one token past its beam. The running total reaches
+       10 at the third bin summed, so record word 6 gives a next beam of 24
+       only when the bins are summed from bin 0 up. The bench checks that
+       the model predicts this spread and beam.
      - review findings 1, 2 and 3, the decode overlap of *Decoding a
-       stream-frame*, two lanes on one line
+       stream-frame*, two lanes on one line, *Next beam*
    * - ``+test=spill``
      - Each lane's next block right behind its last, with write
        back-pressure and write responses 20 to 60 cycles late; then a
@@ -401,6 +407,11 @@ core cycles, and from 3.2 s to 4.1 to 4.6 s in Verilator run by hand, which
 adds about 1 s to the sign-off runs. Sign-off's bench check was not run
 again with them.
 
+The histogram frames at the end of ``hazards`` take it from 30,269 to
+32,609 core cycles, and from 7.0 to 7.2 s to 7.5 to 7.6 s in Verilator run
+by hand. Run one after the other by hand, with the load average near 4, the
+twelve runs took 48.0 s together, of which ``hazards`` took 7.4 s.
+
 Coverage
 --------
 
@@ -487,8 +498,8 @@ cluster and four on the lane. Each got a test from the specification:
    * - ``lane_beam.sv:74``, lane 4
      - the histogram is scanned in another order, so the next beam can
        come from the wrong bin
-     - ``scores``: record word 6, with beam minimums from 0 to 60 and token
-       targets from 4 to 64 in the random settings
+     - ``hazards``: record word 6 of the frame in every lane that keeps 54
+       survivors over all sixteen bins
    * - ``lane_arc_cache.sv:218``, lane 0
      - a miss with an error response never leaves the fill
      - ``traffic +errors=1``: the start state's first line answers with an

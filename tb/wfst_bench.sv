@@ -2385,6 +2385,86 @@ package wfst_bench;
       $display("%0d misses of a line that another lane was reading", shared_misses);
       if (shared_misses == 0)
         fail("no two lanes read one line at the same time");
+
+      streams.delete();
+      for (int lane = 0; lane < 8; lane++)
+        streams.push_back(fresh_stream(lane));
+      beam_histogram(streams);
+    endtask
+
+    // A fresh stream in every lane keeps 54 survivors at a bin shift of 3,
+    // four in each of bins 0 to 11 and six in bins 12 to 15, two of them past
+    // bin 15. One more token lies past the beam. TARGET asks for 10 survivors,
+    // which the running total reaches at the third bin summed. That is bin 2
+    // when the bins are summed from bin 0 up, so the next beam must be 24.
+    task beam_histogram(int streams[$]);
+      Graph graph;
+      settings_t saved;
+      logic [63:0] start_arcs[$];
+      int costs[$];
+      int used[$];
+      bit slot_taken[int];
+      FrameResult expected;
+      graph = new();
+      graph.layout(0, 128, 0, 0, 0, 0, 5, rng);
+      graph.fill(rng, 1, 100, 2047, 0, 0);
+
+      // relative costs
+      for (int bin = 0; bin < 12; bin++)
+        for (int k = 0; k < 4; k++)
+          costs.push_back(8 * bin + 2 * k + int'(rng.below(2)));
+      costs[0] = 0;
+      costs.push_back(99);
+      costs.push_back(106);
+      costs.push_back(117);
+      costs.push_back(123);
+      costs.push_back(400);
+      costs.push_back(1000);
+      costs.push_back(2100);
+
+      // one state a slot, so that every token is kept apart
+      for (int s = 0; s < 128 && used.size() < costs.size(); s++)
+        if (!slot_taken.exists(slot_of(24'(s)))) begin
+          slot_taken[slot_of(24'(s))] = 1;
+          used.push_back(s);
+        end
+      if (used.size() < costs.size())
+        fail($sformatf("bench: the histogram case finds %0d distinct slots", used.size()));
+      foreach (used[i])
+        start_arcs.push_back(make_arc(24'(used[i]), 16'(50 + costs[i]), 11'(rng.below(2048)), 0,
+                                      i == used.size() - 1));
+      graph.add_state(24'd1024, start_arcs, rng);
+
+      saved = settings;
+      settings.start_state = 1024;
+      settings.beam_init = 16'd2000;
+      settings.beam_min = 16'd0;
+      settings.beam_max = 16'hFFFF;
+      settings.target = 10'd10;
+      settings.shift = 4'd3;
+      load_graph(graph);
+      setup_registers(graph);
+      flush();
+      foreach (streams[i]) begin
+        int counts[16];
+        bit spread;
+        send(constant_block(streams[i], 100));
+        expected = pending[streams[i]].frames[pending[streams[i]].frames.size()-1];
+        foreach (counts[j])
+          counts[j] = 0;
+        foreach (expected.survivors[s])
+          counts[expected.survivors[s][47:27] > 15 ? 15 : expected.survivors[s][30:27]]++;
+        spread = 1;
+        for (int j = 0; j < 12; j++)
+          if (counts[j] != 4)
+            spread = 0;
+        if (expected.survivors.size() != costs.size() - 1 || !spread || expected.record[6][31:16] != 16'd24)
+          fail($sformatf("bench: the histogram case predicts %0d survivors and next beam %0d",
+                         expected.survivors.size(), expected.record[6][31:16]));
+      end
+      wait_idle(400000.0);
+      check_counters("beam histogram");
+      settings = saved;
     endtask
 
     // -------------------------------------------------------------------
