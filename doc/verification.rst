@@ -220,11 +220,11 @@ and TAP cycle, for debugging.
        slots share one bank, so the third frame fills each bank's queue in
        turn on cache hits. The groups are taken from states 0 to 4,095, each
        on its own cache index, and a group short of twelve states fails the
-       run. Last, with a bin shift of 3 and TARGET at 10 tokens, a fresh
+       run. Last, with a bin shift of 3 and TARGET at 18 tokens, a fresh
        stream in every lane keeps 54 survivors, four in each of bins 0 to
        11 and six in bins 12 to 15, two of them with relative costs past
        bin 15, and drops one token past its beam. The running total reaches
-       10 at the third bin summed, so record word 6 gives a next beam of 24
+       18 at the fifth bin summed, so record word 6 gives a next beam of 40
        only when the bins are summed from bin 0 up. The bench checks that
        the model predicts this spread and beam.
      - review findings 1, 2 and 3, the decode overlap of *Decoding a
@@ -408,9 +408,10 @@ adds about 1 s to the sign-off runs. Sign-off's bench check was not run
 again with them.
 
 The histogram frames at the end of ``hazards`` take it from 30,269 to
-32,609 core cycles, and from 7.0 to 7.2 s to 7.5 to 7.6 s in Verilator run
-by hand. Run one after the other by hand, with the load average near 4, the
-twelve runs took 48.0 s together, of which ``hazards`` took 7.4 s.
+32,609 core cycles, and from 7.0 to 7.5 s to 7.5 to 8.1 s in Verilator run
+by hand, about 0.5 s more. Run one after the other by hand, with the load
+average between 3 and 6, the twelve runs took 48.0 s and 50.4 s together,
+of which ``hazards`` took 7.4 s and 8.1 s.
 
 Coverage
 --------
@@ -555,6 +556,16 @@ With ``bist_faults`` in the bench, the same draws give 30 of 30 and 20 of 20
 at both levels. ``bist_faults`` caught both compare mutants, and one control
 mutant of the cluster was again proved equivalent (run record *Testbench: the
 resets hang, stuck cells and requests that meet*).
+
+The beam mutant later survived the cluster's control draw, which every run
+passed, so ``hazards`` now ends with the histogram frames. The inverted bit
+also feeds the flop's own hold path, so it toggles while the controller
+waits, and the scan starts at bin 4 or at bin 0 (bins 0, 5, 2, 7, 12 and so
+on). With the histogram frames, ``signoff run signoff/wfst_cluster.toml
+--only mutants`` caught 30 of 30 and 20 of 20 (one more proved equivalent),
+and the beam mutant failed ``hazards`` on record word 6 of lane 4 (next
+beam 0x0050 against 0x0028). An RTL copy with the bit inverted by hand
+failed in the same way in each of the eight lanes, from either start.
 
 Lane counters
 -------------

@@ -2394,9 +2394,11 @@ package wfst_bench;
 
     // A fresh stream in every lane keeps 54 survivors at a bin shift of 3,
     // four in each of bins 0 to 11 and six in bins 12 to 15, two of them past
-    // bin 15. One more token lies past the beam. TARGET asks for 10 survivors,
-    // which the running total reaches at the third bin summed. That is bin 2
-    // when the bins are summed from bin 0 up, so the next beam must be 24.
+    // bin 15. One more token lies past the beam. TARGET asks for 18 survivors,
+    // which the running total reaches at the fifth bin summed. That is bin 4
+    // when the bins are summed from bin 0 up, so the next beam must be 40. A
+    // target met at the third bin would not do, since a scan that takes bins
+    // 0, 5 and 2 first also ends at bin 2.
     task beam_histogram(int streams[$]);
       Graph graph;
       settings_t saved;
@@ -2440,7 +2442,7 @@ package wfst_bench;
       settings.beam_init = 16'd2000;
       settings.beam_min = 16'd0;
       settings.beam_max = 16'hFFFF;
-      settings.target = 10'd10;
+      settings.target = 10'd18;
       settings.shift = 4'd3;
       load_graph(graph);
       setup_registers(graph);
@@ -2458,7 +2460,7 @@ package wfst_bench;
         for (int j = 0; j < 12; j++)
           if (counts[j] != 4)
             spread = 0;
-        if (expected.survivors.size() != costs.size() - 1 || !spread || expected.record[6][31:16] != 16'd24)
+        if (expected.survivors.size() != costs.size() - 1 || !spread || expected.record[6][31:16] != 16'd40)
           fail($sformatf("bench: the histogram case predicts %0d survivors and next beam %0d",
                          expected.survivors.size(), expected.record[6][31:16]));
       end
