@@ -1162,6 +1162,77 @@ package wfst_bench;
       model.read_error.delete(address);
     endtask
 
+    // Lanes 0, 3, 5 and 6 decode the cached 12-line state 0x3000 while
+    // CONTROL.flush is written, a core cycle later in each round. Every read
+    // of its lines but the first then fails, so each frame must evaluate
+    // whole lines, at least the first, up to the first miss after the flush.
+    // All arcs lead to state 0x41 at one cost, so the survivors and the
+    // record match the model whatever the count, which the model cannot know
+    // and the bench takes from the record. One-beat blocks keep the rounds
+    // short. They decode with the rows of the lane's block in the cases
+    // above and set the score_format flag, which the model predicts.
+    task flush_against_hits(Graph graph, int rounds);
+      logic [63:0] arcs[$];
+      int lanes[4];
+      int split_states;
+      lanes = '{0, 3, 5, 6};
+      for (int a = 0; a < 48; a++)
+        arcs.push_back(make_arc(24'h41, 16'd20, 11'd7, 12'd0, a == 47));
+      graph.add_state(24'h3000, arcs, rng);
+      load_graph(graph);
+      error_lines_start(24'h3000);
+      split_states = 0;
+      for (int round = 0; round < rounds; round++) begin
+        int streams[4];
+        FrameResult expected[4];
+
+        // every line cached in the four lanes
+        foreach (lanes[l])
+          send(short_block(fresh_stream(lanes[l]), 1, rng, 300));
+        wait_idle(400000.0);
+
+        // flush once the four blocks are in
+        foreach (streams[l]) begin
+          streams[l] = fresh_stream(lanes[l]);
+          send(short_block(streams[l], 1, rng, 300));
+          expected[l] = pending[streams[l]].frames[$];
+          expected[l].record_mask[0][29] = 0;
+          expected[l].record_mask[7] = 0;
+        end
+        for (int k = 1; k < 12; k++)
+          model.read_error[model.line_address(24'h3000 + 24'(k))] = 1;
+        while (!scores.idle())
+          @(negedge sys.core_clk);
+        wait_core(round);
+        flush();
+        wait_idle(400000.0);
+        model.read_error.delete();
+
+        // whole lines, and the error flag with any line short of the last
+        foreach (streams[l]) begin
+          beat_t record;
+          int evaluated;
+          string where;
+          record = axi.memory[model.record_address(streams[l], expected[l].frame)];
+          evaluated = int'(record[224 +: 16]);
+          where = $sformatf("flush against hits, round %0d, stream %0d", round, streams[l]);
+          if (evaluated % 4 != 0)
+            fail($sformatf("%s: %0d arcs of state 0x3000 evaluated, not whole lines", where, evaluated));
+          if (record[29] != (evaluated < 48) || evaluated == 0)
+            fail($sformatf("%s: %0d arcs evaluated with error flag %0d", where, evaluated, record[29]));
+          if (record[29] && evaluated > 4)
+            split_states++;
+          model.count_arcs += 32'(evaluated) - 32'd48;
+          if (record[29])
+            model.error_bits[1] = 1;
+        end
+      end
+      if (split_states == 0)
+        fail("flush against hits: the flush never fell between hits of state 0x3000");
+      check_counters("flush against hits");
+      axi.line_reads.delete();
+    endtask
+
     task test_error_lines();
       Graph graph;
       limit_ns = 1000000;
@@ -1187,6 +1258,9 @@ package wfst_bench;
       // the line with the last flag, then a middle line
       error_line_ends_state("line 0x2004 of state 0x2000", fresh_stream(6), 4, 64, 19);
       error_line_ends_state("line 0x2002 of state 0x2000", fresh_stream(0), 2, 0, 0);
+
+      // a flush between hits, with the reads after it failing
+      flush_against_hits(graph, 8);
     endtask
 
     // -------------------------------------------------------------------
@@ -1385,6 +1459,126 @@ package wfst_bench;
     // -------------------------------------------------------------------
     // register port
 
+    // one block of the sweep, its offset counted from an even edge of reg_clk
+    task clear_report_start(int lane, int offset, output int stream, output FrameResult expected,
+                            output longint misses_before);
+      do
+        @(posedge sys.reg_clk);
+      while (sys.reg_edges % 2 != 0);
+      @(negedge sys.core_clk);
+      wait_core(offset);
+      misses_before = misses_seen;
+      stream = fresh_stream(lane);
+      send(constant_block(stream, 16'd40));
+      expected = pending[stream].frames[$];
+    endtask
+
+    // A fresh stream-frame of the start state per point, all with the same
+    // scores and fixed AXI latencies, so that each takes the same cycles
+    // once the start state is cached. The block starts one core cycle later
+    // at each offset against reg_clk, and CONTROL.clear is written a given
+    // delay after the record's write response is seen, so the clear takes
+    // effect at a different core cycle around the frame's report at each
+    // point. The counters must hold all of the report or none of it, and
+    // the points must give both outcomes. The two simulators see a record
+    // some cycles apart, so each delay suits one of them.
+    task clear_against_report(int lane, logic [9:0] counters[$], int offsets, int delays[$]);
+      int kept;
+      int dropped;
+      bit both;
+      int stream;
+      FrameResult expected;
+      longint misses_before;
+      kept = 0;
+      dropped = 0;
+      set_axi(100, 100, 100, 4, 4, 2, 2, 0);
+      clear_report_start(lane, 0, stream, expected, misses_before);
+      for (int point = 0; point < offsets * delays.size(); point++) begin
+        int offset;
+        int delay;
+        logic [31:0] value[8];
+        longint frame_misses;
+        int records_before;
+        int read_records;
+        int collisions;
+        logic [31:0] expected_arcs;
+        logic [31:0] expected_empty;
+        string where;
+
+        offset = point % offsets;
+        delay = delays[point / offsets];
+        wait_records(1);
+        frame_misses = misses_seen - misses_before;
+        expected_arcs = expected.arcs[31:0];
+        expected_empty = 32'(expected.empty);
+        collisions = int'(axi.memory[model.record_address(stream, expected.frame)][57:48]);
+        where = $sformatf("CONTROL.clear against a report, offset %0d, delay %0d", offset, delay);
+        wait_core(delay);
+        reg_write_dut(REG_CONTROL, {29'b0, 1'b1, 1'b0, model.enable});
+
+        // The next block loads while the counters are read, and its record
+        // must come only after the reads.
+        records_before = records_seen;
+        fork
+          begin
+            foreach (counters[i])
+              reg_read(counters[i], value[i]);
+            read_records = records_seen - records_before;
+          end
+          begin
+            if (point + 1 < offsets * delays.size())
+              clear_report_start(lane, (point + 1) % offsets, stream, expected, misses_before);
+          end
+        join
+        if (read_records != 0)
+          fail($sformatf("bench: %s: the next record came before the counters were read", where));
+
+        // none of the report
+        if (value[0] == 0) begin
+          dropped++;
+          foreach (counters[i])
+            if (value[i] != 0)
+              fail($sformatf("%s: counter 0x%03h reads %0d with CNT_FRAMES 0", where, {counters[i], 2'b00},
+                             value[i]));
+        end
+
+        // all of it
+        if (value[0] != 0) begin
+          kept++;
+          if (value[0] != 1)
+            fail($sformatf("%s: CNT_FRAMES reads %0d", where, value[0]));
+          if (value[1] != expected_arcs)
+            fail($sformatf("%s: CNT_ARCS reads %0d with CNT_FRAMES 1, expected %0d", where, value[1],
+                           expected_arcs));
+          if (value[2] != (frame_misses == 0 ? value[1] : 0))
+            fail($sformatf("%s: CNT_HIT_ARCS reads %0d with %0d misses and CNT_ARCS %0d", where, value[2],
+                           frame_misses, value[1]));
+          if ((value[3] != 0) != (frame_misses == 0 && expected_arcs > 0) || value[3] > value[4])
+            fail($sformatf("%s: CNT_HIT_CYCLES reads %0d with %0d misses and CNT_FRAME_CYCLES %0d", where,
+                           value[3], frame_misses, value[4]));
+          if (value[4] < 2 * BEATS_PER_BLOCK - 1)
+            fail($sformatf("%s: CNT_FRAME_CYCLES reads %0d with CNT_FRAMES 1", where, value[4]));
+          if (value[5] != frame_misses[31:0])
+            fail($sformatf("%s: CNT_MISSES reads %0d with CNT_FRAMES 1, %0d miss reads seen", where, value[5],
+                           frame_misses));
+          if (value[6] != collisions)
+            fail($sformatf("%s: CNT_COLLISIONS reads %0d with CNT_FRAMES 1, the record holds %0d", where,
+                           value[6], collisions));
+          if (value[7] != expected_empty)
+            fail($sformatf("%s: CNT_EMPTY reads %0d with CNT_FRAMES 1, expected %0d", where, value[7],
+                           expected_empty));
+        end
+      end
+      both = kept > 0 && dropped > 0;
+      if (!both)
+        fail($sformatf("CONTROL.clear against a report: %0d frames kept and %0d dropped, so the points missed the report",
+                       kept, dropped));
+
+      // the model and the bench's sums take what the last frame left
+      clear_counters();
+      set_axi(100, 100, 100, 4, 12, 2, 8, 0);
+    endtask
+
     task test_registers();
       logic [9:0] listed[$];
       logic [9:0] writable[$];
@@ -1478,6 +1672,9 @@ package wfst_bench;
         if (value !== 0)
           fail($sformatf("counter 0x%03h reads 0x%08h after CONTROL.clear", {counters[i], 2'b00}, value));
       end
+
+      // CONTROL.clear at six offsets and two delays around a report
+      clear_against_report(4, counters, 6, '{0, 6});
 
       // STREAM_RESET starts a stream afresh
       reg_write(REG_STREAM_RESET, streams[2]);

@@ -44,6 +44,14 @@ interface wfst_clocks;
     end
   end
 
+  // rising edges of reg_clk, whose phase against core_clk repeats every second edge
+  longint reg_edges;
+
+  initial reg_edges = 0;
+
+  always @(posedge reg_clk)
+    reg_edges++;
+
   // TCK is gated only while it is low, so that stopping it makes no edge
   initial begin
     tck_free = 0;
