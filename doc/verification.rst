@@ -143,7 +143,17 @@ and TAP cycle, for debugging.
        miss reads of every line must equal the count expected, CNT_ARCS
        must equal the model's, and ERROR must show axi_read alone. The
        bench also checks the model's arc and survivor counts of each frame.
-     - *Error responses*, *Graph*, ``ARC_LANES`` 2 and 3
+       Last, lanes 0, 3, 5 and 6 decode the cached 12-line state 0x3000
+       with one-beat blocks, in eight rounds, while CONTROL.flush is
+       written 0 to 7 core cycles after the last beat. After the flush
+       every read of the state's lines but the first fails. Each frame must
+       evaluate whole lines, at least one, and set its error flag exactly
+       when it stops short of the twelfth, and at least one frame must stop
+       after a later hit. All arcs lead to one state at one cost, so the
+       survivors do not depend on the count, which the bench takes from the
+       record.
+     - *Error responses*, *Graph*, ``ARC_LANES`` 2 and 3, a flush between
+       the two lookups of a line
    * - ``+test=scores``
      - Two idle lanes interleaved beat by beat with ``score_valid`` high
        throughout, for lanes 0 and 4, 1 and 2, 3 and 5, and 6 and 7. Their
@@ -167,8 +177,15 @@ and TAP cycle, for debugging.
        STREAM_RESET, STATUS while lanes decode, CONTROL.enable (at most the
        two ingress beats taken, and a block already started finished),
        registers kept through ``reg_rst_n``, and a graph change followed by
-       CONTROL.flush, which must give the new graph's result.
-     - *Registers*, review finding 15
+       CONTROL.flush, which must give the new graph's result. For
+       CONTROL.clear against a report, twelve fresh stream-frames of the
+       start state in lane 4, with equal scores and fixed AXI latencies,
+       start 0 to 5 core cycles after an even edge of ``reg_clk``, and
+       CONTROL.clear is written 0 or 6 core cycles after each record's write
+       response is seen. The eight counters must then read the whole
+       stream-frame or nothing, and the twelve must give both outcomes.
+     - *Registers*, review finding 15, *Done reports and counters* in the
+       top description
    * - ``+test=tap``
      - IDCODE after reset, IR capture 0101, BYPASS and four unlisted codes,
        IDCODE loaded and read through the Exit1, Pause and Exit2 states of
@@ -285,14 +302,19 @@ each case and the run that covers it.
    * - CONTROL.flush against a miss in flight
      - the line is evaluated and may be cached
      - ``traffic``, both seeds
+   * - CONTROL.flush between the two lookups of a cached line
+     - the whole line is evaluated or, after a failed read, none of it
+     - ``error_lines``, at each of eight core cycles
    * - a configuration write while a lane decodes
      - old and new values mix, no hang, legal AXI traffic
      - not run
    * - STREAM_RESET in the cycle of its stream's dispatch, an ERROR clear
-       against a new error, CONTROL.clear against a count, CONTROL.enable
-       cleared against a first beat
-     - later, bit stays set, count kept, may be dispatched
+       against a new error, CONTROL.enable cleared against a first beat
+     - later, bit stays set, may be dispatched
      - not forced (below); ``registers`` runs each outside that cycle
+   * - CONTROL.clear against a report
+     - every count of the report kept, or none
+     - ``registers``, at six offsets against ``reg_clk`` and two delays
    * - BIST mode set while a lane decodes
      - the stream-frames in flight are undefined until the core reset
      - not run
@@ -317,9 +339,15 @@ Not covered
 
 The collision count of the record, CNT_HIT_ARCS, CNT_HIT_CYCLES and
 CNT_FRAME_CYCLES are bounded, not predicted. Requests that meet in one cycle
-(STREAM_RESET at a dispatch, an ERROR clear against a new error, a counter
-clear against a report) are not forced, since the bench cannot place them in
-a given core cycle from the register port. Scan shift and the netlist runs
+(STREAM_RESET at a dispatch, an ERROR clear against a new error) are not
+forced, since the bench cannot place them in a given core cycle from the
+register port. The clear against a report and the flush between a line's
+lookups are swept over core cycles instead. Whether a sweep meets the one
+cycle in which a count or a lookup could be split depends on the phase of
+``reg_clk`` when the run reaches it, and on the simulator, which sees a
+record or the end of a block some cycles earlier or later. The sweeps are
+wide enough for both simulators at the runs' present lengths, and a longer
+run before them may need them moved. Scan shift and the netlist runs
 are outside this bench. The workload assumes that lines 0 to 255 fill the
 cache without conflicts, which holds at ``ARC_LANES`` = 4 and 6 but not at 2,
 where the cache keeps 128 lines.
@@ -400,6 +428,15 @@ The pairs of lanes at the start of ``scores`` take it from 11,571 to 16,554
 core cycles, and from 3.2 s to 4.1 to 4.6 s in Verilator run by hand, which
 adds about 1 s to the sign-off runs. Sign-off's bench check was not run
 again with them.
+
+The clear sweep of ``registers`` and the flush rounds of ``error_lines``
+take ``registers`` from 16,241 to 20,719 simulated core cycles and
+``error_lines`` from 6,895 to 11,472. Run by hand in Verilator, two runs at
+a time, ``registers`` took 4.9 s before and 4.8 to 5.1 s after, and
+``error_lines`` 1.8 s and 2.8 to 3.1 s. The twelve runs summed to 51.6 s
+that way. The sweeps need both delays and all eight rounds, because the
+points at which a clear or a flush meets the split cycle differ between the
+two simulators. Sign-off's bench check was not run with them.
 
 Coverage
 --------
