@@ -49,8 +49,8 @@ The cluster
 The cluster's outline follows from the lane's abstract. Four columns of lanes
 with three 12 µm channels and a margin of 2.16 µm on the west and east make the
 width, and the 75 µm strip, two rows of lanes, the channel between them and the
-north margin make the height. With lanes of 186.30 µm that is 785.70 x 462.24
-µm (363,185 µm², under the specification's 370,000 µm²), an aspect ratio of
+north margin make the height. With lanes of 186.84 µm that is 787.86 x 463.32
+µm (365,031 µm², under the specification's 370,000 µm²), an aspect ratio of
 1.70:1. Lane *k* is placed by the index in its instance name, in column *k*
 mod 4 and row *k* / 4, all in R0. The column pitch is a whole number of 0.432
 µm steps (eight sites and nine M5 tracks), so that every lane's M5 pins land

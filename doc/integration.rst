@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The cluster is a hard block of 785.70 x 462.24 µm that decodes 1,024 utterance
+The cluster is a hard block of 787.86 x 463.32 µm that decodes 1,024 utterance
 streams. It talks to the fabric through one AXI4 read port and one AXI4 write
 port, takes acoustic scores on a 256-bit stream, and is set up through a
 32-bit register port and a TAP. Its ports and registers are specified in the

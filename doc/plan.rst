@@ -489,8 +489,8 @@ margin of 2.16 µm on the north edge make 75.0 + 166.86 + 12 + 166.86 + 2.16 =
 422.9 µm. Rounded up to two rows, the outline is 707.9 x 423.4 µm, an aspect
 ratio of 1.67:1, and the upper lanes' south edge lies 253.9 µm above the die's
 south edge. Since the lane's side follows its synthesized area, the outline
-does too: the built lane is 186.30 µm square, which gives 785.70 x 462.24 µm
-(363,185 µm², 1.70:1) with the upper lanes' south edge 272.97 µm above the
+does too: the built lane is 186.84 µm square, which gives 787.86 x 463.32 µm
+(365,031 µm², 1.70:1) with the upper lanes' south edge 273.51 µm above the
 die's (Floorplan, The cluster).
 
 Pins per edge
@@ -533,7 +533,7 @@ strip. The 84 west pins stay within the lowest 58 µm of the west edge (0.69
 
 A lane's 1,291 pins spread over its whole south edge, 162.9 µm between the
 corner margins, which is 0.126 µm or 2.6 M5 tracks a pin. Over a built lower
-lane the top has 186.30 / 0.064 = 2,911 M7 tracks, about 2,450 of them clear
+lane the top has 186.84 / 0.064 = 2,919 M7 tracks, about 2,450 of them clear
 of the supply straps, of which the upper lane's 1,291 wires take 53%. Twice
 the spacing for them would need 2,582 tracks, more than there are. The
 layout leaves every third track empty instead (Floorplan, Clock tree and routing), which
@@ -610,7 +610,7 @@ at 1.25 times the peak decode power and in scan shift. The powers below are esti
      - 812 mW
      - 1,015 mW, 1.61 A at 0.63 V
 
-Over the built 785.70 x 462.24 µm that is 2.8 W/mm² at 1.25 times peak.
+Over the built 787.86 x 463.32 µm that is 2.8 W/mm² at 1.25 times peak.
 Bumps at 50 µm give about 15 x 9 = 135 sites over the cluster, 67 or 68 for
 each rail, so each supply bump carries about 24 mA. A lane lies under about
 14 sites, seven for each rail, and its 187 mA come to about 27 mA a bump,
