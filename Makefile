@@ -255,12 +255,12 @@ check-route: $(foreach level,$(LEVELS),$(addprefix build/$(level)/,$(ROUTE_CHECK
 	@# The check must also catch a lane with router markers left.
 	rm -rf build/route-check-bad
 	mkdir -p build/route-check-bad/wfst_lane
-	cp $(addprefix build/wfst_lane/,$(ROUTE_CHECK_FILES)) build/route-check-bad/wfst_lane/
+	for file in $(ROUTE_CHECK_FILES); do [ ! -e build/wfst_lane/$$file ] || cp build/wfst_lane/$$file build/route-check-bad/wfst_lane/; done
 	sed -i 's/^Routing: .*/Routing: 0 wiring faults, 3 router markers/' build/route-check-bad/wfst_lane/8_route.log
 	! python3 scripts/check_route.py --root build/route-check-bad wfst_lane > build/route-check-bad/check.txt
 	grep -q '^FAIL route/wfst_lane/router_markers' build/route-check-bad/check.txt
-	@# It must also catch a congestion report lost while the log summarizes edges over capacity.
-	grep -q 'GRT-9010' build/route-check-bad/wfst_lane/7_grt.log
+	@# It must also catch a congestion report lost while the log says that edges remain over capacity.
+	grep -q '^Global route: edges over capacity remain' build/route-check-bad/wfst_lane/7_grt.log
 	rm build/route-check-bad/wfst_lane/7_grt.congestion.rpt
 	! python3 scripts/check_route.py --root build/route-check-bad wfst_lane > build/route-check-bad/check_lost.txt
 	grep -q '^FAIL route/wfst_lane: .*congestion.rpt: missing' build/route-check-bad/check_lost.txt

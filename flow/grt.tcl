@@ -42,7 +42,17 @@ if {![info exists grt_hold_repair] || $grt_hold_repair} {
 }
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $::env(FLOW_OUT).congestion.rpt
+
+# The router writes the congestion map only while edges stay over capacity,
+# so the first route's map goes, and the log says whether a new one came.
+set congestion_map $::env(FLOW_OUT).congestion.rpt
+file delete -force $congestion_map
+global_route -end_incremental -congestion_report_file $congestion_map
+if {[file exists $congestion_map]} {
+  puts "Global route: edges over capacity remain, see [file tail $congestion_map]"
+} else {
+  puts "Global route: no edge over capacity"
+}
 
 global_connect
 write_db $::env(FLOW_OUT).odb

@@ -29,9 +29,9 @@ def figures(root, level):
     build = f"{root}/{level}"
     found = {}
     # Edges over the router's adjusted capacity that still have free tracks
-    # are no overflow; the router says so in its last summary of them. Its
-    # later estimate of what detailed routing can fill must count no edge
-    # short of free tracks either.
+    # are no overflow. The estimate that follows every global route counts
+    # the edges short of free tracks, and the summary of the edges over
+    # capacity, which some routes leave out, says whether all have free tracks.
     log = open(f"{build}/7_grt.log").read().splitlines()
     summary = [line for line in log if "GRT-9010" in line]
     estimate = [line for line in log if "GRT-9012" in line]
@@ -41,19 +41,22 @@ def figures(root, level):
         if not match:
             raise ValueError(f"{build}/7_grt.log: unread estimate: {estimate[-1]}")
         short = int(match.group(1))
-    # The router writes the congestion report, and its summary, only when
-    # some edge is over the adjusted capacity, so a missing report counts as
-    # none only where the log has the estimate and no such summary.
+    # The flow says after its last global route whether edges over the
+    # adjusted capacity remain, and only then is there a congestion report.
+    final = [line for line in log if line.startswith("Global route: ")]
+    if not final:
+        raise ValueError(f"{build}/7_grt.log: no line on the last global route")
     report = f"{build}/7_grt.congestion.rpt"
-    if os.path.exists(report):
-        edges = open(report).read().count("violation type:")
-    elif summary or not estimate:
-        raise ValueError(f"{report}: missing")
-    else:
+    if final[-1] == "Global route: no edge over capacity":
         edges = 0
+    elif os.path.exists(report):
+        edges = open(report).read().count("violation type:")
+    else:
+        raise ValueError(f"{report}: missing")
+    free = (estimate and short == 0) or (summary and "all have free tracks" in summary[-1])
     if short:
         found["overflow"] = (short, "gcell edges short of free tracks in the global route's estimate")
-    elif edges and not (summary and "all have free tracks" in summary[-1]):
+    elif edges and not free:
         found["overflow"] = (edges, "gcell edges over capacity after global routing")
     else:
         found["overflow"] = (0, f"gcell edges without free tracks after global routing ({edges} over the adjusted capacity)")
