@@ -608,3 +608,42 @@ Hold, overflow and DRC are not measured before clock trees and routing.
        start, the same DEF as gaps-3); DRC and LVS pass at both levels
      - lane 10,785, top 13,267
      - Track gaps over the lower lanes
+   * - repair-1
+     - df04422
+     - both
+     - flow to GDS and views from a clean clone, then the sign-off
+       command's ``slack`` and ``electrical`` on the top
+     - lane +17.4 (flow); top +35.7 (sign-off), +43.1 (flow); flat +35.5
+     - 0
+     - lane +12.2 (flow); top +2.9 (sign-off), +4.1 (flow); flat -5.1 at
+       the AXI write-data outputs
+     - 0 edges over the adjusted capacity
+     - 0 router markers (the top's after 22 iterations at 749 to 752);
+       slew 173 pins over at SS
+     -
+     - RTL repairs of the counters, error lines and score port
+   * - drive-1
+     - uncommitted, on 3841b96
+     - both
+     - top's detailed route, stopped at its 18th iteration
+     - lane +20.2 (flow)
+     - 0
+     - lane +9.0 (flow)
+     -
+     - 1,493 M7 shorts from the 7th iteration on
+     -
+     - RTL repairs of the counters, error lines and score port
+   * - release-6
+     - e54c88a
+     - both
+     - whole ``make signoff`` from a clean checkout, 94 minutes
+     - lane -2.0 at one input, top +15.4 (sign-off); flow lane -2.5, top
+       +23.9; flat +8.4
+     - lane -2.0 (sign-off)
+     - lane +13.1, top +3.3 (sign-off); flow top +8.1; flat -8.9 at the AXI
+       read-address outputs, -6.4 in shift
+     - 6 edges over the adjusted capacity, all with free tracks
+     - 0 router markers (the top's in the 28th iteration, after 19 at 746);
+       DRC and LVS pass at both levels
+     - lane 10,956, top 14,166
+     - RTL repairs of the counters, error lines and score port
