@@ -10,7 +10,11 @@ bank's bits 8:7 with a fold of the row's bit pairs was reviewed from the
 plan, the lane and interface documents and the change, and its findings are
 items 23 to 25. The track gaps across the lower lanes were reviewed from the
 requirements, the plan, the floorplan document and the change, and its
-findings are items 26 to 31. Bench runs are
+findings are items 26 to 31. The repairs of the done-report counters, the
+failed arc lines and the score port's ready were reviewed from the
+requirements, the plan, the interface, lane and top documents and the
+change, with probe simulations, and its findings are items 32 to 35. Bench
+runs are
 named by the testbench's ``+test`` argument, and runs that do not exist yet are
 marked planned.
 
@@ -335,4 +339,34 @@ marked planned.
      - Left as it is: the lane's stage then writes the same database.
      - release-5's lane, whose global route and routed DEF equal
        release-4's byte for byte
-
+   * - 32
+     - The frame, empty-frame and collision counts reached the counters a
+       cycle before the arcs, misses and cycle counts, which pass the new
+       join register, so a CONTROL.clear in the cycle between kept part of
+       a frame's report (CNT_FRAMES 0 with CNT_ARCS 4).
+     - minor
+     - They wait in the join register too, and the counters show a frame 14
+       cycles after its record's write response.
+     - ``registers`` (a clear swept across twelve reports)
+   * - 33
+     - At ``ARC_LANES`` 2 and 3 a flush between the lookups of a line's two
+       sub-lines, after sub-line 0 hit, made sub-line 1 miss, and a failed
+       read then left half the line evaluated (958 arcs against 960).
+     - minor
+     - Sub-line 1 hits when sub-line 0 did and its tag still matches.
+     - ``error_lines`` at ``ARC_LANES`` 2 and 3 (a flush after a line's
+       hits, with its later reads failing)
+   * - 34
+     - The top description gave the score credit's four-cycle return in any
+       phase, which does not hold for two beats issued to one lane in
+       consecutive cycles.
+     - minor
+     - The sentence now speaks of two interleaved lanes, whose beats for one
+       lane are issued two cycles apart.
+     - ``scores`` (two-lane pairs, 259 to 261 cycles)
+   * - 35
+     - The interface said that a flush can only cost misses, but a miss that
+       a flush causes can fail and drop a line that would have hit.
+     - minor
+     - The interface now says that such a line is not evaluated.
+     - ``error_lines`` (flush rounds)
