@@ -140,7 +140,11 @@ as the sign-off command times it, takes its reference among the top's own
 registers and reads those outputs' hold above zero, so the two analyses can
 read the ports' budgets against different arrivals (run records *Lane
 clocks balanced at the global route* and *Track gaps over the lower
-lanes*). The table above was not measured again on release-5.
+lanes*). In release-6 the reference is a lane's register again
+(``g_lane[3].u_lane/u_cache.g_entry[3].entry_q[71]``, 364.8 ps at the fast
+corner), and the AXI read-address outputs, launched at about 296 ps, miss
+hold by up to 8.9 ps, and some scan outputs by up to 6.4 ps in shift. The
+table above was not measured again on release-5 or release-6.
 
 Resets
 ------
@@ -253,10 +257,10 @@ The static drop budget of 3% of the supply is taken whole by the cluster, from
 its bumps down: 2.0% in the top (the bumps to the lanes' pins and to the top's
 cells) and 1.0% inside each lane. The chip must therefore deliver the nominal
 supply at the bumps, with its own drop in the package and bumps outside this
-budget. The project's own analysis of release-5's layout reads 1.77% in the
-top and 0.83% in a lane at 1.25 times peak decode. The
-sign-off's drop of the lane reads 0.32% there. The top's reads 3.51% (VDD)
-and 3.52% (VSS), over the top's 2.0% share, because the sign-off command
+budget. The project's own analysis of release-6's layout reads 1.61% in the
+top and 0.81% in a lane at 1.25 times peak decode. The
+sign-off's drop of the lane reads 0.35% there. The top's reads 3.43% (VDD)
+and 3.48% (VSS), over the top's 2.0% share, because the sign-off command
 feeds each lane's whole current in along one line down the lane's middle
 (the middles of its supply straps), where the real lane draws it over its
 whole area. The cluster is not signed off on it (README).
@@ -429,8 +433,8 @@ hold slack than the flat analysis (handoff-1), and still up to 22 ps in
 release-4. That difference came from the comparison itself, which counted
 the driving cell of each data input twice, once in the flat path's start
 and once in the view's constraints. The view's data inputs now take the
-flat slews at their pins instead, and on release-5's layout every one of the
-4,340 port checks agrees within 3.8 ps, at both corners.
+flat slews at their pins instead, and on release-6's layout every one of the
+4,340 port checks agrees within 4.8 ps, at both corners.
 The flat side of that check writes the port constraints that the view
 needs in the functional mode, at each corner, into ``build/flat/ports/``
 (``flat_slow.sdc`` and ``flat_fast.sdc``). The run records (Hand-off views
