@@ -332,7 +332,7 @@ Scan and memory test
 --------------------
 
 The block has 64 scan chains between ``scan_in[63:0]`` and ``scan_out[63:0]``,
-of 2,547 to 2,549 flops. Shift runs at 100 MHz with ``scan_en`` high, and
+of 2,588 to 2,590 flops. Shift runs at 100 MHz with ``scan_en`` high, and
 capture at 1.1 GHz. The memory test of all 144 macros is started and read
 through the TAP and takes about 10,250 core clock cycles. The test floor
 description (Test floor description of wfst_cluster) explains both, and

@@ -56,18 +56,18 @@ clock buffer.
      - lockup latches
    * - cluster
      - 64
-     - 163,087
-     - 2,547
-     - 2,549
+     - 165,744
+     - 2,588
+     - 2,590
      - 0.08%
-     - 543
+     - 564
    * - lane alone
      - 8
-     - 17,747
-     - 2,218
-     - 2,219
-     - 0.05%
-     - 55
+     - 17,903
+     - 2,237
+     - 2,238
+     - 0.04%
+     - 60
 
 The cluster's 163,087 scan flops are 21,111 of the top and 17,747 in each
 lane. Of the 543 latches, 103 are the top's: 64 after the lanes, one where
@@ -131,18 +131,18 @@ Example: chain 5
 
 The chain list has this line for chain 5::
 
-   chain 5 length 2549 inversions 2557 latches 6 output inverted
-     ports scan_in[5] scan_out[5] segments g_lane[0].u_lane:2219 top:330
+   chain 5 length 2590 inversions 2590 latches 9 output true
+     ports scan_in[5] scan_out[5] segments g_lane[0].u_lane:2238 top:352
 
-A bit on ``scan_in[5]`` passes the 2,219 flops of segment 5 in lane 0, the
-latch ``scan_lockup_out_5`` and 330 top flops, the last of which drives
-``scan_out[5]``; five more latches break long stitches on the way. The chain
-has 2,549 flops and eight inverters that repair put between flops (the chain
-list names each), so 2,557 inverting stages. A 1 applied before the first of 2,549
-edges is therefore seen as 0 on ``scan_out[5]`` at the falling edge after the
-2,549th, and a pattern that should leave 1 in the chain's last flop is read
-as 0.
-A full load of the longest chains takes 2,549 shift cycles, 25.5 µs at
+A bit on ``scan_in[5]`` passes the 2,238 flops of segment 5 in lane 0, the
+latch ``scan_lockup_out_5`` and 352 top flops, the last of which drives
+``scan_out[5]``; eight more latches sit where the chain steps from one clock
+leaf to another, five in the lane and three in the top. The chain has 2,590
+flops and no inverter between them, so a 1 applied before the first of 2,590
+edges is seen as 1 on ``scan_out[5]`` at the falling edge after the
+2,590th. Other chains do hold inverters that repair put between flops (chain
+6 has two), and the chain list names each.
+A full load of the longest chains takes 2,590 shift cycles, 25.9 µs at
 100 MHz, and the unload of one pattern overlaps the load of the next.
 
 Memory test
