@@ -36,8 +36,8 @@ Scan chains
 
 Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]`` through lane *k* / 8
 and that lane's segment *k* mod 8. In the final netlists every chain has two
-segments: the lane segment of 2,218 or 2,219 flops, entered straight from
-``scan_in[k]``, and then 329 or 330 flops of the top, the last of which drives
+segments: the lane segment of 2,237 or 2,238 flops, entered straight from
+``scan_in[k]``, and then 351 or 352 flops of the top, the last of which drives
 ``scan_out[k]``. A lockup latch sits where the chain leaves the lane, and
 further latches break stitches that run far, in the top as well as inside the
 lanes. Inside each segment the flops follow the leaves of the clock tree,
@@ -69,10 +69,10 @@ clock buffer.
      - 0.04%
      - 60
 
-The cluster's 163,087 scan flops are 21,111 of the top and 17,747 in each
-lane. Of the 543 latches, 103 are the top's: 64 after the lanes, one where
-chain 0 passes from ``reg_clk`` to ``core_clk`` flops, and 38 that break long
-stitches between clock leaves. The other 440, 55 in each lane, do the same
+The cluster's 165,744 scan flops are 22,520 of the top and 17,903 in each
+lane. Of the 564 latches, 84 are the top's: 64 after the lanes, one where
+chain 0 passes from ``reg_clk`` to ``core_clk`` flops, and 19 that break long
+stitches between clock leaves. The other 480, 60 in each lane, do the same
 inside the lanes. Every latch is open while its clock is low and
 follows a flop on the same clock, so it adds no shift cycle.
 
