@@ -290,6 +290,10 @@ both levels.
      - 3.85
      - 3.89
 
+``make ci`` on a clean clone of 40fefe4, which holds the later global-route
+stage and route check, passed in 44 minutes, and its routed DEFs of both
+levels equal release-6's byte for byte.
+
 The scan chains (64 of 2,588 to 2,590 flops), the memory test through the
 TAP (10,715 cycles on the final netlists), the reset simulations, the
 cluster's Liberty view against the flat port timing (4,340 checks within 4.8
