@@ -1,5 +1,5 @@
 RTL repairs of the counters, error lines and score port, and release-6
-=====================================================================
+======================================================================
 
 Four faults of the RTL were found against the interface specification and
 the top-level description. Each got a test in the project's bench, written
