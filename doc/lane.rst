@@ -304,9 +304,10 @@ The fetch issues the two sub-lines of a line one after the other, and the
 cache answers both alike. When the fill for sub-line 0 has an error
 response, sub-line 1 is answered as a failed line as well, with no second
 read and nothing cached, and a later lookup of the line reads it again. When
-sub-line 0 hits, sub-line 1 hits too, even after a flush between the two
-lookups, since a flush clears only the presence bits and no fill can come
-between them.
+sub-line 0 hits, or misses and is answered from a good fill, sub-line 1 hits
+too, even after a flush between the two lookups, since a flush clears only the
+presence bits, a fill writes both sub-lines before the lookups behind it are
+replayed, and no other fill can come between them.
 
 .. list-table::
    :header-rows: 1

@@ -299,12 +299,15 @@ module lane_arc_cache
     end
   end
 
-  // Other sub-line of a hit. A flush between the two lookups clears only the
-  // presence bit, and the line stays in the banks, so the other sub-line hits
-  // as well and a line is never split between a hit and a failed fill.
+  // Other sub-line of a hit, or of a good fill that answered sub-line 0. A
+  // flush between the two lookups clears only the presence bit, and the line
+  // stays in the banks, so the other sub-line hits as well and a line is never
+  // split between one good answer and a failed read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       other_hit_q <= 1'b0;
+    end else if (forward) begin
+      other_hit_q <= (SUBLINES > 1) && !fill_bad_q && !miss_request_q[META_W];
     end else if (s2_valid_q && !squash_q) begin
       other_hit_q <= (SUBLINES > 1) && hit && !s2_request_q[META_W];
     end
