@@ -47,14 +47,21 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SDC=constraints/wf
 
 $(FLAT_DIR)/%: THREADS = $(FLAT_THREADS)
 
-# one session for each mode and corner
+# One session for each mode and corner, with the constraints that the
+# cluster hands off. Their port budgets count from the top register that the
+# routed top's own clock arrivals pick, as in the top's sign-off and timing
+# view. The mode's file, read on the flat netlist, would pick a lane register
+# instead, 68 ps later at the fast corner in release-6, and time the ports
+# against budgets that the cluster does not hand off.
+FLAT_HANDOFF_SDC ?= build/handoff/wfst_cluster/sdc/MODE.sdc
 # $(1) mode, $(2) corner
 define flat_session
-$(FLAT_DIR)/$(2)/$(1).rows: $(FLAT_NETLISTS) \
+$(FLAT_DIR)/$(2)/$(1).rows: $(FLAT_NETLISTS) $(subst MODE,$(1),$(FLAT_HANDOFF_SDC)) \
   constraints/wfst_cluster/$(1).sdc constraints/wfst_cluster/cluster.sdc $(FLAT_SCRIPTS) scripts/flat_timing.tcl $(FLAT_PENDING)
 	@mkdir -p $$(@D)
 	@echo "== $$(basename $$@)"
-	@$$(call flat_env,$(1),$(2),$$(basename $$@)) $$(LAYOUT) scripts/flat_timing.tcl > $$(basename $$@).log 2>&1 \
+	@$$(call flat_env,$(1),$(2),$$(basename $$@)) FLAT_SDC=$(subst MODE,$(1),$(FLAT_HANDOFF_SDC)) \
+	  $$(LAYOUT) scripts/flat_timing.tcl > $$(basename $$@).log 2>&1 \
 	  || { rm -f $$@; tail -n 20 $$(basename $$@).log; exit 1; }
 endef
 $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_session,$(mode),$(corner)))))

@@ -74,8 +74,10 @@ if {[llength $missing]} {
 }
 
 # constraints of the mode
-# The routed clock trees are in the netlist, so the port budgets count from
-# the mean clock arrival over every register, the lanes' included.
+# The timing sessions read the cluster's hand-off constraints, whose port
+# budgets count from a fixed top register. The mode's own file, which the
+# skew and port sessions read, counts them from the register nearest the mean
+# clock arrival over every register here, the lanes' included.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
