@@ -370,3 +370,14 @@ marked planned.
      - minor
      - The interface now says that such a line is not evaluated.
      - ``error_lines`` (flush rounds)
+   * - 36
+     - At ``ARC_LANES`` 2 and 3 a flush in the two cycles after the fill of
+       sub-line 0 began cleared the line's presence bit before the replayed
+       sub-line 1 looked it up, so sub-line 1 read the line again, and a
+       failed second read left sub-line 0's arcs evaluated (2 survivors of
+       4).
+     - minor
+     - A good fill that answers sub-line 0 lets sub-line 1 hit, as a hit of
+       sub-line 0 does.
+     - ``flush_fill`` at ``ARC_LANES`` 2, 3 and 4 (a flush swept over 120
+       core cycles against the fill)

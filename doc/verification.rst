@@ -87,7 +87,8 @@ record (600 us in ``long_frames``, whose longest stream-frame takes about
 Runs
 ----
 
-The runs are listed in ``tb/runs.txt``. Sign-off runs all of them except
+The runs are listed in ``tb/runs.txt``, apart from ``flush_fill``, which
+runs only in ``make arc-lanes``. Sign-off runs all of them except
 ``long_frames``, which is too long for its bench and runs in ``make
 arc-lanes`` instead, and appends the core clock's period
 (``+period_ns=0.909``) to each. ``+trace`` prints every block start, burst
@@ -154,6 +155,23 @@ and TAP cycle, for debugging.
        record.
      - *Error responses*, *Graph*, ``ARC_LANES`` 2 and 3, a flush between
        the two lookups of a line
+   * - ``+test=flush_fill``
+     - Stream 389 of lane 3 decodes the one-line start state 0x40, whose
+       four arcs lead to the states 0x41 to 0x44, afresh in 121 rounds, with
+       every region bound at 0x1000 and zero scores. In every round the
+       first read of line 0x40 answers OKAY and every later read SLVERR. A
+       first round without a flush measures when the line's data arrives.
+       Each later round begins CONTROL.flush a fixed time after an even edge
+       of ``reg_clk``, so that the flush reaches the lanes at the same point
+       of every round, and the fabric holds the line's data until a chosen
+       cycle, from 10 core cycles before the write begins to 109 after it,
+       one cycle later in each round. The record must hold all four
+       survivors without its error flag after one read of the line, or none
+       with the flag after a second read. ``FIGURE flush_fill_read_twice``
+       counts the rounds whose flush cleared the line between its two
+       lookups.
+     - *Registers* (a flush while a lane decodes), ``ARC_LANES`` 2 and 3,
+       a flush in the fill of a line's first sub-line
    * - ``+test=scores``
      - Two idle lanes interleaved beat by beat with ``score_valid`` high
        throughout, for lanes 0 and 4, 1 and 2, 3 and 5, and 6 and 7. Their
@@ -311,6 +329,9 @@ each case and the run that covers it.
    * - CONTROL.flush between the two lookups of a cached line
      - the whole line is evaluated or, after a failed read, none of it
      - ``error_lines``, at each of eight core cycles
+   * - CONTROL.flush in the fill of a line whose later reads fail
+     - the whole line is evaluated or, after a failed second read, none of it
+     - ``flush_fill``, at each of 120 core cycles
    * - a configuration write while a lane decodes
      - old and new values mix, no hang, legal AXI traffic
      - not run
@@ -685,4 +706,6 @@ unchanged.
 
 ``error_lines`` also runs at 2 and 3, where a line takes two cycles and the
 arc cache looks it up as two sub-lines. At each value the run took 7,385
-core cycles and about 2 s in the simulator.
+core cycles and about 2 s in the simulator. ``flush_fill`` runs at 2 and 3
+for the same reason, and at 4, where each line is a single lookup and must
+stay whole at every offset.

@@ -19,6 +19,11 @@ ARC_LANES_DIR := build/arc-lanes
 ARC_LANES_RUNS += 2:error_lines 3:error_lines
 ARC_LANES_RUN_error_lines ?= +test=error_lines
 
+# A flush in the fill of a line's first sub-line. At the planned value a line
+# is one lookup, and the same sweep must keep it whole.
+ARC_LANES_RUNS += 2:flush_fill 3:flush_fill 4:flush_fill
+ARC_LANES_RUN_flush_fill ?= +test=flush_fill
+
 arc_lanes_value = $(word 1,$(subst :, ,$(1)))
 arc_lanes_test = $(word 2,$(subst :, ,$(1)))
 ARC_LANES_VALUES := $(sort $(foreach pair,$(ARC_LANES_RUNS),$(call arc_lanes_value,$(pair))))

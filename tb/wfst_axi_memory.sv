@@ -34,9 +34,15 @@ package wfst_axi;
     // memory image; the reference model holds the error sets
     beat_t memory[beat_addr_t];
 
-    // lines whose next read answers with an error, and miss reads by line
+    // lines whose next read answers with an error, lines whose first read
+    // answers OKAY and every later one with an error, lines whose next read
+    // is answered no earlier than a given cycle, and miss reads by line with
+    // the cycle of each line's first answer
     bit fail_once[beat_addr_t];
+    bit fail_after_first[beat_addr_t];
+    longint hold_once[beat_addr_t];
     int line_reads[beat_addr_t];
+    longint first_answer[beat_addr_t];
     Reference model;
     Rng rng;
 
@@ -258,6 +264,11 @@ package wfst_axi;
         reads_open++;
         if (!arid[0])
           line_reads[burst.beat_address(0)]++;
+        if (!arid[0] && hold_once.exists(burst.beat_address(0))) begin
+          if (burst.due < hold_once[burst.beat_address(0)])
+            burst.due = hold_once[burst.beat_address(0)];
+          hold_once.delete(burst.beat_address(0));
+        end
         log.push_back(burst);
       end
 
@@ -283,7 +294,8 @@ package wfst_axi;
         rvalid = 1;
         rid = read_beat.id;
         rdata = fetch(address);
-        rresp = model.read_error.exists(address) || fail_once.exists(address) ? 2'b10 : 2'b00;
+        rresp = model.read_error.exists(address) || fail_once.exists(address) ||
+                (fail_after_first.exists(address) && first_answer.exists(address)) ? 2'b10 : 2'b00;
         rlast = (read_beat.done == read_beat.length - 1);
       end else begin
         rvalid = 0;
@@ -292,6 +304,8 @@ package wfst_axi;
       if (rvalid && rready) begin
         if (fail_once.exists(read_beat.beat_address(read_beat.done)))
           fail_once.delete(read_beat.beat_address(read_beat.done));
+        if (!read_beat.id[0] && !first_answer.exists(read_beat.beat_address(0)))
+          first_answer[read_beat.beat_address(0)] = cycle;
         read_beat.done++;
         if (read_beat.done == read_beat.length) begin
           void'(reads[read_beat.id].items.pop_front());

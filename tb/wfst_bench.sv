@@ -46,6 +46,7 @@ package wfst_bench;
     realtime record_wait_ns;
 
     StreamPending pending[1024];
+    FrameResult other_outcome[int];
     int pending_total;
     beat_t spilled[int];
     int spilled_count[1024];
@@ -149,6 +150,7 @@ package wfst_bench;
     function void drop_pending();
       for (int s = 0; s < 1024; s++)
         pending[s].frames.delete();
+      other_outcome.delete();
       pending_total = 0;
       spilled.delete();
       reload_seen.delete();
@@ -236,6 +238,29 @@ package wfst_bench;
       records_seen++;
       last_progress = $realtime;
       where = $sformatf("stream %0d frame %0d (lane %0d)", stream, expected.frame, stream >> 7);
+      for (int f = 0; f < 5; f++)
+        if (seen[26+f])
+          flag_counts[f]++;
+      frame_cycle_floor += 2 * expected.score_beats - 1;
+      if (seen[57:48] == 10'h3FF)
+        collisions_saturated = 1;
+      collisions_sum += seen[57:48];
+
+      // A stream-frame that may end either way is held to the outcome whose
+      // survivor count its record shows, and to neither if it shows another.
+      if (other_outcome.exists(stream)) begin
+        FrameResult other;
+        other = other_outcome[stream];
+        other_outcome.delete(stream);
+        if (int'(seen[41:32]) == other.survivors.size()) begin
+          expected = other;
+        end else if (int'(seen[41:32]) != expected.survivors.size()) begin
+          fail($sformatf("%s: %0d survivors, expected %0d or %0d", where, seen[41:32], expected.survivors.size(),
+                         other.survivors.size()));
+          forget_frame(stream);
+          return;
+        end
+      end
 
       // record words
       for (int w = 0; w < 8; w++)
@@ -247,13 +272,6 @@ package wfst_bench;
       if (int'(seen[57:48]) < expected.collisions_min || int'(seen[57:48]) > expected.collisions_max)
         fail($sformatf("%s: %0d collisions, expected %0d to %0d", where, seen[57:48], expected.collisions_min,
                        expected.collisions_max));
-      for (int f = 0; f < 5; f++)
-        if (seen[26+f])
-          flag_counts[f]++;
-      frame_cycle_floor += 2 * expected.score_beats - 1;
-      if (seen[57:48] == 10'h3FF)
-        collisions_saturated = 1;
-      collisions_sum += seen[57:48];
 
       // survivors
       for (int q = 0; q < expected.spill_beats(); q++) begin
@@ -276,6 +294,11 @@ package wfst_bench;
       if (reload_count[stream] != expected.reload_beats)
         fail($sformatf("%s: %0d survivor beats reloaded, expected %0d", where, reload_count[stream],
                        expected.reload_beats));
+      forget_frame(stream);
+    endfunction
+
+    // the spill and reload beats of a checked stream-frame
+    function void forget_frame(int stream);
       for (int key = stream * 256; key < stream * 256 + 256; key++)
         if (spilled.exists(key))
           spilled.delete(key);
@@ -1261,6 +1284,201 @@ package wfst_bench;
 
       // a flush between hits, with the reads after it failing
       flush_against_hits(graph, 8);
+    endtask
+
+    // -------------------------------------------------------------------
+    // a flush in the fill of a line whose later reads fail
+
+    longint flush_due;
+    longint flush_begun;
+
+    // State 0x40 is one line of four arcs to the one-line states 0x41 to
+    // 0x44, which take slots of their own at every value of ARC_LANES.
+    function Graph flush_fill_graph();
+      Graph graph;
+      logic [63:0] arcs[$];
+      graph = new();
+      for (int r = 0; r < 4; r++)
+        graph.region[r] = 24'h1000;
+      for (int a = 0; a < 4; a++)
+        arcs.push_back(random_arc(24'h41 + 24'(a), a == 3));
+      graph.add_state(24'h40, arcs, rng);
+      return graph;
+    endfunction
+
+    // The model's outcome of a block whose stream is fresh if every read of
+    // one line failed. The model is left as it was.
+    function FrameResult outcome_without_line(ScoreBlock block, beat_addr_t address);
+      FrameResult result;
+      logic [31:0] frames;
+      logic [31:0] arcs;
+      logic [31:0] empty;
+      logic [31:0] error_bits;
+      frames = model.count_frames;
+      arcs = model.count_arcs;
+      empty = model.count_empty;
+      error_bits = model.error_bits;
+      model.read_error[address] = 1;
+      result = model.decode(block);
+      model.read_error.delete(address);
+      model.stream_reset(block.stream);
+      model.count_frames = frames;
+      model.count_arcs = arcs;
+      model.count_empty = empty;
+      model.error_bits = error_bits;
+      if (result == null)
+        fail($sformatf("bench: %s", model.problem));
+      return result;
+    endfunction
+
+    // One fresh stream-frame of state 0x40, sent just after an even edge of
+    // reg_clk. With a flush, CONTROL.flush is begun lead core cycles after
+    // that edge, so that it reaches the lanes at the same point of every
+    // round, and the fabric holds the line's data until offset core cycles
+    // after the flush was begun. Returns the core cycles from the block's
+    // send to the line's data and the number of reads of the line.
+    task flush_fill_round(int stream, beat_addr_t address, bit with_flush, longint lead, int offset,
+                          output longint span, output int reads);
+      ScoreBlock block;
+      FrameResult whole;
+      FrameResult none;
+      longint sent_cycle;
+      longint arrival;
+      int count;
+      beat_t record;
+      beat_t survivors;
+      string states;
+      string where;
+
+      // an empty cache and a fresh stream
+      flush();
+      reg_write(REG_STREAM_RESET, stream);
+      axi.line_reads.delete();
+      axi.first_answer.delete();
+      axi.memory.delete(model.record_address(stream, 0));
+      axi.memory.delete(model.survivor_address(stream, 0, 0));
+      block = constant_block(stream, 16'h0);
+      none = outcome_without_line(block, address);
+
+      do
+        @(posedge sys.reg_clk);
+      while (sys.reg_edges % 2 != 0);
+      @(negedge sys.core_clk);
+      #0.1;
+      sent_cycle = axi.cycle;
+      flush_begun = -1;
+      if (with_flush) begin
+        flush_due = sent_cycle + lead;
+        axi.hold_once[address] = flush_due + offset;
+        fork
+          begin
+            while (axi.cycle < flush_due) begin
+              @(negedge sys.core_clk);
+              #0.1;
+            end
+            flush_begun = axi.cycle;
+            flush();
+          end
+        join_none
+      end
+      send(block);
+      if (none == null || pending[stream].frames.size() == 0)
+        return;
+      whole = pending[stream].frames[$];
+      other_outcome[stream] = none;
+      if (whole.survivors.size() != 4 || none.survivors.size() != 0 || whole.read_error || !none.read_error)
+        fail($sformatf("bench: the model keeps %0d survivors after a good read and %0d after a failed one",
+                       whole.survivors.size(), none.survivors.size()));
+      wait_idle(400000.0);
+
+      // the data's arrival against the flush
+      reads = axi.line_reads.exists(address) ? axi.line_reads[address] : 0;
+      arrival = axi.first_answer.exists(address) ? axi.first_answer[address] : -1;
+      span = arrival - sent_cycle;
+      where = with_flush ? $sformatf("flush begun %0d cycles before the data", offset) : "without a flush";
+      if (arrival < 0)
+        fail($sformatf("flush_fill, %s: line 0x40 was not answered", where));
+      else if (with_flush && flush_begun < 0)
+        fail($sformatf("flush_fill, %s: the round ended before the flush was begun", where));
+      else if (with_flush && arrival - flush_begun != offset)
+        fail($sformatf("flush_fill, %s: the data came %0d cycles after the flush was begun", where,
+                       arrival - flush_begun));
+
+      // the line whole from one read, or none of it after a second
+      record = axi.memory.exists(model.record_address(stream, 0)) ? axi.memory[model.record_address(stream, 0)] : '0;
+      survivors = axi.memory.exists(model.survivor_address(stream, 0, 0)) ?
+                  axi.memory[model.survivor_address(stream, 0, 0)] : '0;
+      count = int'(record[41:32]);
+      states = "";
+      for (int k = 0; k < count && k < 4; k++)
+        states = {states, $sformatf(" 0x%0h", survivors[64*k +: 24])};
+      if (reads < 1 || reads > 2 || count != (reads == 1 ? 4 : 0) || record[29] != (reads == 2))
+        fail($sformatf("flush_fill, %s: line 0x40 read %0d times, %0d survivors%s, error flag %0d, expected four survivors and no flag after one read or none and the flag after two",
+                       where, reads, count, states, record[29]));
+
+      // the model takes the record's counts, which the check above judges
+      model.count_arcs += 32'(record[224 +: 16]) - whole.arcs[31:0];
+      if (count == 0)
+        model.count_empty++;
+      if (record[29])
+        model.error_bits[1] = 1;
+    endtask
+
+    // Stream 389 of lane 3 decodes state 0x40 afresh in every round, and the
+    // line's first read answers OKAY and every later one SLVERR. A first
+    // round without a flush measures when the line's data arrives. The sweep
+    // then moves the data from 10 core cycles before the start of the
+    // CONTROL.flush write to 109 after it, one core cycle later in each
+    // round. A second read of the line shows that the flush cleared the line
+    // between its two lookups.
+    task test_flush_fill();
+      localparam int FIRST_OFFSET = -10;
+      localparam int OFFSETS = 120;
+      Graph graph;
+      beat_addr_t address;
+      longint span;
+      longint lead;
+      int reads;
+      int twice[$];
+      string text;
+      limit_ns = 1000000;
+      scores.lane_aware = 1;
+      settings = random_settings();
+      settings.start_state = 24'h40;
+      settings.beam_init = 16'h4000;
+      settings.beam_min = 16'h0;
+      settings.beam_max = 16'hFFFF;
+      settings.target = 10'h3FF;
+      settings.shift = 0;
+      set_axi(100, 100, 100, 16, 16, 2, 8, 0);
+      graph = flush_fill_graph();
+      load_graph(graph);
+      setup_registers(graph);
+      address = model.line_address(24'h40);
+      axi.fail_after_first[address] = 1;
+      flush_fill_round(389, address, 0, 0, 0, span, reads);
+
+      // The flush is begun late enough that even the earliest data of the
+      // sweep is held past the read's own latency, with two cycles to spare,
+      // since the block's dispatch can move by a cycle between rounds.
+      lead = span - FIRST_OFFSET + 2;
+      for (int offset = FIRST_OFFSET; offset < FIRST_OFFSET + OFFSETS; offset++) begin
+        longint ignored;
+        flush_fill_round(389, address, 1, lead, offset, ignored, reads);
+        if (reads == 2)
+          twice.push_back(offset);
+      end
+      axi.fail_after_first.delete();
+
+      text = "";
+      foreach (twice[i])
+        text = {text, $sformatf(" %0d", twice[i])};
+      if (twice.size() == 0)
+        $display("flush_fill: line 0x40 was read once at every offset");
+      else
+        $display("flush_fill: line 0x40 was read twice with the flush begun%s cycles before its data", text);
+      $display("FIGURE flush_fill_read_twice %0d", twice.size());
+      check_counters("flush_fill");
     endtask
 
     // -------------------------------------------------------------------
@@ -2848,6 +3066,7 @@ package wfst_bench;
         "workload": test_workload();
         "traffic": test_traffic();
         "error_lines": test_error_lines();
+        "flush_fill": test_flush_fill();
         "scores": test_scores();
         "registers": test_registers();
         "tap": test_tap();
