@@ -11,6 +11,11 @@ with_scan_held {
 # acts: it mends the slew and load limits of the scan_en tree, which the
 # round above holds constant and cannot see.
 if {[info exists ::repair_free_scan] && $::repair_free_scan} {
+  # A level may free pins that its constraints hold too, so that the round
+  # mends the trees behind them as well.
+  if {[info exists ::repair_free_pins]} {
+    unset_case_analysis [get_pins $::repair_free_pins]
+  }
   repair_routed_timing -skip_antennas -skip_hold -setup_margin -1000 \
     -extract_args [list -ext_model_file $::rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer $::top_signal_layer]
