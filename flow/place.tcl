@@ -14,9 +14,32 @@ source flow/scan_stitch.tcl
 # Stitching leaves the buffers of the old scan outputs without a driver.
 eliminate_dead_logic
 
+# A level may fix the buffers of its data inputs at their pins, so that no
+# repair takes them out or moves an input's load away from its pin. A buffer
+# that timing-driven placement put on such a net stands by the register
+# behind it, up to 70 um inside, so it goes first and buffer_ports puts one
+# at the pin.
+if {[info exists fixed_input_buffers]} {
+  set placed_buffers {}
+  foreach port [get_ports $fixed_input_buffers -filter "direction == input"] {
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] == 1 && [get_property [get_lib_cells -of_objects [get_cells -of_objects $loads]] is_buffer]} {
+      lappend placed_buffers [get_full_name [get_cells -of_objects $loads]]
+    }
+  }
+  puts "Input buffers: [llength $placed_buffers] placed away from their pins taken out"
+  if {[llength $placed_buffers]} {
+    remove_buffers {*}$placed_buffers
+  }
+}
+
 # Every port gets a buffer, and scan_en, which case analysis holds, its own
 # tree, since repair leaves held ports alone unless told.
 buffer_ports
+if {[info exists fixed_input_buffers]} {
+  set input_nets [get_nets -of_objects [get_ports $fixed_input_buffers -filter "direction == input"]]
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects $input_nets -filter "direction == input"]]
+}
 estimate_parasitics -placement
 tool_step place_repair
 

@@ -11,3 +11,12 @@ source [file join [file dirname [info script]] lane.sdc]
 if {![info exists ::env(FLOW_ABSTRACT)]} {
   set_max_transition 288 [current_design]
 }
+
+# An upper lane's output crosses the lower lane on 200 um of M7, which the
+# sign-off extraction models as one resistor of about 2.5 kOhm with the wire's
+# coupling at its far end. Behind a BUFx3 or BUFx4, which the limit above
+# allows, the far end reads up to 450 ps, so the layout drives each output
+# about as hard as a BUFx8 does into its load budget.
+if {![info exists ::env(FLOW_ABSTRACT)]} {
+  set_max_transition 90 [all_outputs]
+}

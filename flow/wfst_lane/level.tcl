@@ -14,6 +14,12 @@ set clock_layers M4-M6
 # placement
 set place_density 0.65
 
+# Each data input keeps a fixed buffer at its pin, so that the top's 200 um
+# wire to an upper lane charges one gate and not the lane's own wire behind
+# the pin, which reached 17 fF on some read-data inputs without it.
+set keep_port_buffers 1
+set fixed_input_buffers {rd_* wr_* cmd_* score_* cfg_* bist_*}
+
 # clock tree and repair
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
