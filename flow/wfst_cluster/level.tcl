@@ -74,6 +74,10 @@ set route_iterations 32
 # whose BUFx2 cells left 7 pins over the limit in release-2 and 12 in
 # trial gaps-2; a last round with scan_en free mends it.
 set repair_free_scan 1
+# That round also frees the test-control bits, whose trees reach every lane
+# and are held constant before it, so that their long branches to the upper
+# lanes get drivers for the slew limit as well.
+set repair_free_pins {u_test.u_hold_bist_mode/Y u_test.u_hold_reset_bypass/Y}
 set route_time_limit 3600
 # Routing by slack gave the upper lanes' nets more room on M7 over the lower
 # lanes in each iteration, until two to five pairs of them shared a track for
