@@ -14,7 +14,7 @@ source flow/scan_stitch.tcl
 # Stitching leaves the buffers of the old scan outputs without a driver.
 eliminate_dead_logic
 
-# A level may fix the buffers of its data inputs at their pins, so that no
+# A level may fix the buffers of some inputs at their pins, so that no
 # repair takes them out or moves an input's load away from its pin. A buffer
 # that timing-driven placement put on such a net stands by the register
 # behind it, up to 70 um inside, so it goes first and buffer_ports puts one

@@ -42,6 +42,10 @@ set_dont_touch [get_cells {u_test.u_hold_bist_mode u_test.u_hold_reset_bypass}]
 # than the flat analysis (handoff-1). Each port keeps its buffer, and an
 # input's stands at its pin.
 set keep_port_buffers 1
+# The reset and TAP inputs have no timing that a buffer pays for, so the
+# placement's repair took the one on trst_n out (trial main25c), which
+# sign-off counts as a port without a buffer. Theirs are fixed at the pins.
+set fixed_input_buffers {trst_n core_rst_n reg_rst_n tms tdi}
 
 # clock tree and repair
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
