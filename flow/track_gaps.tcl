@@ -43,7 +43,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set core [$block getCoreArea]
+# The margins between the core and the die's edges carry these nets too.
+set die [$block getDieArea]
 
 set count 0
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -53,7 +54,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
   foreach x [[$block findTrackGrid $layer] getGridX] {
     incr index
     if {$index % $free_track_every != 0} continue
-    if {$x - $half_width < [$core xMin] || $x + $half_width > [$core xMax]} continue
+    if {$x - $half_width < [$die xMin] || $x + $half_width > [$die xMax]} continue
     set near_clock 0
     foreach pin $clock_pins {
       if {abs($x - $pin) <= 1.5 * $pitch} {
@@ -72,11 +73,11 @@ puts "Track gaps: $count blocked tracks across the lowest blocks"
 # layer in the channels and at the die's edges too. On M5, whose resistance
 # is half as high again, 56 of the 143 nets with over 50 um there broke the
 # slew limit in sign-off, against 8 of the other 5,033 (trial main25c).
-set edges [list [$core xMin]]
+set edges [list [$die xMin]]
 foreach span [lsort -integer -index 0 $spans] {
   lappend edges [lindex $span 0] [lindex $span 1]
 }
-lappend edges [$core xMax]
+lappend edges [$die xMax]
 set closed 0
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "VERTICAL"} continue
