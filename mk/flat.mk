@@ -51,8 +51,8 @@ $(FLAT_DIR)/%: THREADS = $(FLAT_THREADS)
 # cluster hands off. Their port budgets count from the top register that the
 # routed top's own clock arrivals pick, as in the top's sign-off and timing
 # view. The mode's file, read on the flat netlist, would pick a lane register
-# instead, 68 ps later at the fast corner in release-6, and time the ports
-# against budgets that the cluster does not hand off.
+# instead, about 70 ps later at the fast corner, and time the ports against
+# budgets that the cluster does not hand off.
 FLAT_HANDOFF_SDC ?= build/handoff/wfst_cluster/sdc/MODE.sdc
 # $(1) mode, $(2) corner
 define flat_session
