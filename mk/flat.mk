@@ -50,9 +50,10 @@ $(FLAT_DIR)/%: THREADS = $(FLAT_THREADS)
 # One session for each mode and corner, with the constraints that the
 # cluster hands off. Their port budgets count from the top register that the
 # routed top's own clock arrivals pick, as in the top's sign-off and timing
-# view. The mode's file, read on the flat netlist, would pick a lane register
-# instead, about 70 ps later at the fast corner, and time the ports against
-# budgets that the cluster does not hand off.
+# view. The mode's file, read on the flat netlist, would pick a register
+# inside a lane, which need not be clocked with the top's (68 ps apart at the
+# fast corner in release-6), and time the ports against budgets that the
+# cluster does not hand off.
 FLAT_HANDOFF_SDC ?= build/handoff/wfst_cluster/sdc/MODE.sdc
 # $(1) mode, $(2) corner
 define flat_session
