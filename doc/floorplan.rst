@@ -200,7 +200,12 @@ boundary). The lane's sign-off configuration holds the same budgets.
 
 Port delays count from the mean clock arrival at the registers, so they follow
 the clock tree once it is built. Inputs are driven by a BUFx4 and outputs see
-10 fF.
+45 fF, an upper lane's routed wire across the lower lane with its far pin.
+The sign-off extraction models that wire as one resistor of about 2.5 kOhm
+with its coupling at the far end, so the layout holds each output's slew
+under 90 ps into the 45 fF, which takes a BUFx12f or a CKINVDCx20 at the pin,
+and each data input's buffer stands fixed at its pin, so that the top's wire
+charges one gate and not the lane's wire behind the pin.
 
 Power grid
 ----------
@@ -448,17 +453,24 @@ hierarchy reads 72.3 ps at the slow corner and 62.0 ps at the fast one.
 The top keeps a buffer on every port, and each input's stands at its pin.
 Before final-2 repair moved the buffers of the register port and the TAP
 inputs up to about 100 µm from their pins on the west edge, and the top's
-timing view then carried that wire as load on the pin.
+timing view then carried that wire as load on the pin. The buffers of the
+reset and TAP inputs, which no timing pays for, are fixed at their pins,
+since the placement's repair took out the one on ``trst_n`` in trial
+main25c. The test-control bits' trees are held constant until the last
+round of repair after routing, which mends their slew with the other limits.
 
 Global routing reserves half of M1 and 40% of M2 for the cell pins and rails,
 and 15% above, except the top's M7, where it keeps 10%. Over a lower lane
 the upper lanes' nets fill about half of the M7 tracks, and a net with a
 wire on the tracks at both sides carries most of its load as coupling: in
 release-4, 375 of the 486 such nets broke the slew limit, against 62 of the
-other 4,309. The top therefore blocks every third track of its vertical
-layers across the lower row (M7 over the lanes, M3 to M7 in the channels and
-margins) during global and detailed routing, so that tracks stand in pairs
-and no net runs between two others. Near each upper lane's clock pin the
+other 4,309. The top therefore blocks every third M7 track across the lower
+row, from one edge of the die to the other, during global and detailed
+routing, so that tracks stand in pairs and no net runs between two others.
+Over the same height it closes M3 and M5 in the channels and at the die's
+edges, so that the upper lanes' nets take M7 there as well. On M5, whose
+resistance is half as high again, 56 of the 143 nets with over 50 µm there
+broke the slew limit in trial main25c, against 8 of the other 5,033. Near each upper lane's clock pin the
 tracks within one and a half pitches stay open for the clock's double
 spacing, which joins two pairs into a run of five open tracks, where a net
 can still lie between two others. The blockages are 10 nm

@@ -130,21 +130,20 @@ register of ``reg_clk`` and ``tck`` on its active rising edge.
      - 69.5 to 72.1 ps
      - 2.6 ps
 
-The reference register of ``core_clk`` lies inside lane 1 in release-4,
-since most of the cluster's registers are the lanes'. Release-5, whose clock
-tree is release-4's but whose wires were routed anew, took one of the top's
-read registers instead (``u_rd.g_lane[2].u_request.spare_data[18]``, 356.1
-ps at the fast corner), and against it the AXI write-data outputs, launched
-at 292.7 ps, miss hold by up to 4.6 ps in the flat analysis. The top alone,
-as the sign-off command times it, takes its reference among the top's own
-registers and reads those outputs' hold above zero, so the two analyses can
-read the ports' budgets against different arrivals (run records *Lane
-clocks balanced at the global route* and *Track gaps over the lower
-lanes*). In release-6 the reference is a lane's register again
-(``g_lane[3].u_lane/u_cache.g_entry[3].entry_q[71]``, 364.8 ps at the fast
-corner), and the AXI read-address outputs, launched at about 296 ps, miss
-hold by up to 8.9 ps, and some scan outputs by up to 6.4 ps in shift. The
-table above was not measured again on release-5 or release-6.
+The reference register of ``core_clk`` lies inside lane 1 in the table,
+since most of the cluster's registers are the lanes'. The hand-off
+constraints are written on the routed top, where the lanes are blocks, so
+their port budgets count from one of the top's own registers
+(``u_score.g_lane[4].u_slice.out_data[106]`` for ``core_clk`` in release-7).
+The top's sign-off and its timing view count from the same register, and so
+does the flat analysis, which reads the hand-off constraints of each mode:
+in release-7 it reads +4.3 ps of hold at the fast corner and +36.1 ps of
+setup at the slow one. The top's and the lanes' registers need not be
+clocked alike. In release-7 they span 326 to 355 ps and 316 to 346 ps at the
+fast corner, and in release-6 the top's output registers came about 70 ps
+before the lanes'. The chip should balance its own registers at the ports
+to the hand-off reference. The table
+above was measured on release-4 and not again since.
 
 Resets
 ------
@@ -257,10 +256,10 @@ The static drop budget of 3% of the supply is taken whole by the cluster, from
 its bumps down: 2.0% in the top (the bumps to the lanes' pins and to the top's
 cells) and 1.0% inside each lane. The chip must therefore deliver the nominal
 supply at the bumps, with its own drop in the package and bumps outside this
-budget. The project's own analysis of release-6's layout reads 1.61% in the
-top and 0.81% in a lane at 1.25 times peak decode. The
-sign-off's drop of the lane reads 0.35% there. The top's reads 3.43% (VDD)
-and 3.48% (VSS), over the top's 2.0% share, because the sign-off command
+budget. The project's own analysis of release-7's layout reads 1.53% in the
+top and 0.69% in a lane at 1.25 times peak decode. The
+sign-off's drop of the lane reads 0.28% there. The top's reads 3.45% (VDD)
+and 3.49% (VSS), over the top's 2.0% share, because the sign-off command
 feeds each lane's whole current in along one line down the lane's middle
 (the middles of its supply straps), where the real lane draws it over its
 whole area. The cluster is not signed off on it (README).
@@ -433,8 +432,8 @@ hold slack than the flat analysis (handoff-1), and still up to 22 ps in
 release-4. That difference came from the comparison itself, which counted
 the driving cell of each data input twice, once in the flat path's start
 and once in the view's constraints. The view's data inputs now take the
-flat slews at their pins instead, and on release-6's layout every one of the
-4,340 port checks agrees within 4.8 ps, at both corners.
+flat slews at their pins instead, and on release-7's layout every one of the
+4,340 port checks agrees within 4.0 ps, at both corners.
 The flat side of that check writes the port constraints that the view
 needs in the functional mode, at each corner, into ``build/flat/ports/``
 (``flat_slow.sdc`` and ``flat_fast.sdc``). The run records (Hand-off views

@@ -44,7 +44,7 @@ lanes. Inside each segment the flops follow the leaves of the clock tree,
 one leaf's flops after another, so most stitches join two flops on the same
 clock buffer.
 
-.. list-table:: Summary, final netlists
+.. list-table:: Summary, final netlists of release-7
    :header-rows: 1
 
    * - level
@@ -60,19 +60,19 @@ clock buffer.
      - 2,588
      - 2,590
      - 0.08%
-     - 564
+     - 754
    * - lane alone
      - 8
      - 17,903
      - 2,237
      - 2,238
      - 0.04%
-     - 60
+     - 83
 
 The cluster's 165,744 scan flops are 22,520 of the top and 17,903 in each
-lane. Of the 564 latches, 84 are the top's: 64 after the lanes, one where
-chain 0 passes from ``reg_clk`` to ``core_clk`` flops, and 19 that break long
-stitches between clock leaves. The other 480, 60 in each lane, do the same
+lane. Of the 754 latches, 90 are the top's: 64 after the lanes, one where
+chain 0 passes from ``reg_clk`` to ``core_clk`` flops, and 25 that break long
+stitches between clock leaves. The other 664, 83 in each lane, do the same
 inside the lanes. Every latch is open while its clock is low and
 follows a flop on the same clock, so it adds no shift cycle.
 

@@ -647,3 +647,72 @@ Hold, overflow and DRC are not measured before clock trees and routing.
        DRC and LVS pass at both levels
      - lane 10,956, top 14,166
      - RTL repairs of the counters, error lines and score port
+   * - exp25b
+     - uncommitted, on 3669ea4
+     - both
+     - routed, sign-off's electrical check of the top
+     - lane +24.1, top +36.0 (flow)
+     - 0
+     - lane +7.8, top +0.3 (flow)
+     - 2 gcell edges short of free tracks
+     - 0 router markers; slew 72 pins over at SS
+     -
+     - Half a line after a flush, the repairs' layout, and release-7
+   * - main25c
+     - uncommitted, on 3669ea4
+     - both
+     - routed, sign-off's slack and electrical checks (lane), electrical
+       (top)
+     - lane +13.7 (sign-off); flow lane +14.1, top +6.4
+     - 0
+     - lane +11.8 (sign-off); flow top +6.7
+     -
+     - 0 router markers; slew 64 pins over at SS; no buffer on ``trst_n``
+     -
+     - Half a line after a flush, the repairs' layout, and release-7
+   * - main25d
+     - uncommitted, the settings of bc1aae9
+     - top
+     - routed, sign-off's slack and electrical checks
+     - +10.6 (sign-off), +9.6 (flow)
+     - 0
+     - -0.011 at one register (sign-off), +5.2 (flow)
+     - 1 gcell edge short of free tracks
+     - 0 router markers; slew 21 pins over at SS
+     -
+     - Half a line after a flush, the repairs' layout, and release-7
+   * - main25e
+     - uncommitted, the settings of 46145f7 without bd92f9f
+     - top
+     - routed, sign-off's slack and electrical checks and IR check alone
+     - +14.1 (sign-off), +19.2 (flow)
+     - 0
+     - +1.4 (sign-off), +8.1 (flow)
+     - 0 gcell edges short of free tracks
+     - 0 router markers; slew 1 pin over at SS; no buffer on ``trst_n``
+     -
+     - Half a line after a flush, the repairs' layout, and release-7
+   * - main25f
+     - uncommitted, the settings of 95f5b62
+     - top
+     - routed, sign-off's slack and electrical checks, flat analysis
+     - +44.8 (sign-off), +37.1 (flow)
+     - 0
+     - +4.5 (sign-off), +8.0 (flow); flat +7.0
+     - 0 gcell edges short of free tracks
+     - 0 router markers (after 19 iterations at 888); slew 2 pins over
+     - top 14,032
+     - Half a line after a flush, the repairs' layout, and release-7
+   * - release-7
+     - 95f5b62
+     - both
+     - whole ``make signoff`` from a clean checkout, 86 minutes
+     - lane +13.7, top +44.8 (sign-off); flow lane +14.1, top +37.1; flat
+       +36.1
+     - 0
+     - lane +11.8, top +4.5 (sign-off); flow lane +11.2, top +8.0; flat +4.3
+     - 0 gcell edges short of free tracks
+     - 0 router markers (the top's in the 25th iteration, after 19 at 888);
+       DRC and LVS pass at both levels; slew 2 pins over at SS, TT and FF
+     - lane 11,118, top 14,032
+     - Half a line after a flush, the repairs' layout, and release-7
