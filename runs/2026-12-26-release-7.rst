@@ -267,6 +267,10 @@ ps) and the test-floor files passed in the run. Each lane now holds 83
 lockup latches against 60 in release-6; the cause of the difference was not
 traced.
 
+``make ci`` on a clean clone of 18ad9ba, which adds documents and records
+to 95f5b62, passed in 47 minutes, and its routed DEFs of both levels equal
+release-7's byte for byte.
+
 Not run, and open
 -----------------
 
